@@ -1,0 +1,261 @@
+====================
+Dunkeld-IM interface
+====================
+
+Dunkeld-IM has one AXI4-Stream input on the west edge, one AXI4-Stream output on
+the east edge, and clock, reset and scan on the south edge. Everything is
+synchronous to the rising edge of ``clk``.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - dir
+     - width
+     - description
+   * - west
+     - ``s_axis_tdata``
+     - in
+     - 256
+     - snapshot, channel ``c`` in bits ``32c+31:32c``, I (signed) in the low 16 bits, Q in the high 16
+   * - west
+     - ``s_axis_tuser``
+     - in
+     - 2
+     - bit 0 chirp start, bit 1 configuration beat
+   * - west
+     - ``s_axis_tlast``
+     - in
+     - 1
+     - last beat of a chirp or of a configuration packet
+   * - west
+     - ``s_axis_tvalid``
+     - in
+     - 1
+     -
+   * - west
+     - ``s_axis_tready``
+     - out
+     - 1
+     - driven straight from a register
+   * - east
+     - ``m_axis_tdata``
+     - out
+     - 256
+     - snapshot in the ingress format, from the egress register
+   * - east
+     - ``m_axis_tuser``
+     - out
+     - 10
+     - bit 0 chirp start, bits 8:1 repair flags of channels 0 to 7, bit 9 burst seen but not repaired
+   * - east
+     - ``m_axis_tlast``
+     - out
+     - 1
+     - last snapshot of a chirp
+   * - east
+     - ``m_axis_tvalid``
+     - out
+     - 1
+     -
+   * - east
+     - ``m_axis_tready``
+     - in
+     - 1
+     - stops the egress register in the cycle it arrives
+   * - south
+     - ``clk``
+     - in
+     - 1
+     - 125 MHz in function, 25 MHz in scan shift
+   * - south
+     - ``rst_n``
+     - in
+     - 1
+     - active low, sampled by a two-flop synchronizer
+   * - south
+     - ``scan_mode``
+     - in
+     - 1
+     - static in test; 0 in function
+   * - south
+     - ``scan_en``
+     - in
+     - 1
+     - shift enable; 0 in function
+   * - south
+     - ``scan_in``
+     - in
+     - 16
+     - one bit a chain
+   * - south
+     - ``scan_out``
+     - out
+     - 16
+     - one bit a chain; 0 until the chains are stitched
+
+Ingress beats
+=============
+
+A transfer takes place in a cycle where ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. Beats are of three kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TUSER bit 1
+     - TUSER bit 0
+     - beat
+   * - 1
+     - any
+     - configuration beat
+   * - 0
+     - 1
+     - data beat that starts a chirp, if no chirp is open; otherwise an ordinary data beat of the open chirp
+   * - 0
+     - 0
+     - data beat of the open chirp; dropped when no chirp is open
+
+A data beat with TLAST ends its chirp (a chirp may be a single beat that has
+both TUSER bit 0 and TLAST). Every accepted data beat of a chirp leaves the
+block as exactly one egress beat, in order, with the same chirp start and
+TLAST. Dropped beats and configuration beats leave nothing.
+
+The ingress accepts at most one data beat a slot (8 cycles at 7 lanes), so the
+full rate is one snapshot every 8 cycles. ``s_axis_tready`` falls when the
+input register is full, when a chirp start waits for a free entry of the chirp
+queue or of the descriptor queue, when the delay line holds 1,024 positions
+that have not been read, and during reset. Full rate therefore needs chirps
+of at least 64 positions.
+
+Configuration
+=============
+
+Each configuration beat loads every field below from its data, so a packet of
+several beats leaves the last beat's values. TLAST on a configuration beat only
+ends the packet. Bits not listed are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset value
+     - meaning
+   * - 7:0
+     - ``THR_ENV``
+     - 0x40 (4.0)
+     - envelope threshold, multiple of the floor, 4 fractional bits
+   * - 15:8
+     - ``THR_SLOPE``
+     - 0x40 (4.0)
+     - slope threshold, multiple of the floor, 4 fractional bits
+   * - 19:16
+     - ``K``
+     - 3
+     - channels that must hit for a position to vote (0 votes at every position, 9 to 15 never)
+   * - 25:20
+     - ``D_PRE``
+     - 8
+     - positions marked before a vote
+   * - 31:26
+     - ``D_POST``
+     - 8
+     - positions marked after a vote
+   * - 35:32
+     - ``TAU``
+     - 6
+     - floor time constant as a shift, outside bursts
+   * - 36
+     - ``BYPASS``
+     - 0
+     - pass the chirp's snapshots unrepaired
+
+A configuration beat changes the shadow registers at once. The detector takes
+``THR_ENV``, ``THR_SLOPE``, ``K``, ``D_PRE``, ``D_POST`` and ``TAU`` from them
+at each chirp start, and ``BYPASS`` is stored with the chirp in the chirp
+queue. A configuration beat inside a chirp therefore acts from the next chirp
+on, as one between chirps does.
+
+Egress beats
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+   * - ``m_axis_tdata``
+     - the delayed snapshot, projected inside a repaired segment
+   * - ``m_axis_tuser[0]``
+     - the snapshot is its chirp's first
+   * - ``m_axis_tuser[8:1]``
+     - all ones where the snapshot was projected with a nonzero vector
+   * - ``m_axis_tuser[9]``
+     - the snapshot lies in a segment that was unrepaired, had the zero vector, or was under bypass
+   * - ``m_axis_tlast``
+     - the snapshot is its chirp's last
+
+``m_axis_tvalid`` stays high and the beat stays unchanged until it is taken.
+The egress register is loaded from the queue in a cycle where it is empty or
+``m_axis_tready`` is high. Backpressure fills the four-entry egress queue first,
+then the delay line, which holds 1,024 positions; ingress stalls once 128
+positions are held beyond the 896 of the normal delay.
+
+A snapshot leaves 896 slots after it entered when the ingress runs at full rate
+and ``m_axis_tready`` is high. After a chirp's last snapshot, each of its
+positions ``p`` leaves when 896 slots have passed since TLAST's beat, less the
+distance from ``p`` to the chirp's end, so a chirp that arrives slowly is held
+until its descriptors exist.
+
+Reset
+=====
+
+``rst_n`` must stay low for at least 16 cycles with ``clk`` running. It acts two
+cycles after it falls and releases two cycles after it rises. While it acts,
+``s_axis_tready`` and ``m_axis_tvalid`` are low, and no output changes between
+clock edges. After release the configuration returns to its reset values, the
+floors are at full scale, the queues, pointers and accumulators are empty, and
+the ingress drops data beats until a chirp start or a configuration beat.
+SRAM contents are not cleared and are never read before they are written.
+
+In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` clears the
+registers directly; the SRAM enables are held off.
+
+Shared resources
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that meet
+     - outcome
+   * - delay-line word
+     - write of position ``w`` and read of ``p`` with ``w >> 1 == p >> 1``
+     - cannot happen: a read needs ``p + 896`` written, so ``w - p >= 896``
+   * - delay SRAM port
+     - one write and one read each slot
+     - fixed cycles of the slot, never the same cycle
+   * - covariance SRAM port
+     - drain write and solver read in one cycle
+     - the drain wins; the solver waits one cycle
+   * - covariance SRAM half
+     - drain and solver on one half
+     - cannot happen: a drain starts only into a half that the solver has freed
+   * - descriptor queue
+     - two closings on one position (gap and TLAST)
+     - both are written, in that order; the second finds the drain copy taken
+   * - descriptor SRAM port
+     - write of a closing and read by the read side
+     - writes first; the read side waits
+   * - vector queue slot
+     - solver write and read-side load of the same slot
+     - cannot happen: the read side loads a slot only after its vector is marked ready
+   * - egress queue
+     - a new snapshot and ``m_axis_tready`` in one cycle
+     - both act; the credits count one in and one out

@@ -1,0 +1,350 @@
+=========================
+Dunkeld-IM specification
+=========================
+
+Dunkeld-IM sits between the decimation chain and the range FFT of the radar
+front end. It takes one 256-bit snapshot of eight complex 16-bit samples every
+slot, finds interference bursts, estimates each burst's dominant spatial
+direction, and projects that direction out of the burst's snapshots before they
+leave. Clean snapshots pass unchanged. The block runs on one 125 MHz clock in
+IHP SG13G2 as one flat level with 14 SRAM macros.
+
+What is seen at the ports, the configuration fields and the ordering rules are
+in the interface document (Dunkeld-IM interface). This document gives the
+operation, the arithmetic, the units, the memories, the floorplan and the
+clocking, and derives the main sizes and margins.
+
+Names and parameters
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - level and top module
+     - ``dunkeld_im``, the only level (no hardened partitions)
+   * - modes
+     - ``func`` (clock ``core_clk``, 8.0 ns) and ``shift`` (clock ``scan_clk``, 40 ns), both on port ``clk``
+   * - ``NUM_LANES``
+     - MAC lanes, 3 to 9; the delivered design uses 7
+   * - slot
+     - ``SLOT_CYCLES = ceil(54 / NUM_LANES)`` cycles: 18 at 3 lanes, 8 at 7, 6 at 9
+   * - delay line
+     - 1,024 positions per channel, 896 slots of delay
+   * - chirp queue
+     - 16 entries
+   * - descriptor queue, vector queue
+     - 64 entries each
+   * - egress queue
+     - 4 entries, the head being the egress register
+
+Operation
+=========
+
+Slots and positions
+-------------------
+
+All units work on one slot schedule. A free-running counter gives the cycle
+within the slot (0 to ``SLOT_CYCLES - 1``) from reset release onwards. The
+ingress hands at most one data beat to the core each slot. That beat is given
+the next position ``w`` of the delay line (a 10-bit index that wraps at 1,024)
+and is called the live snapshot of the slot. Configuration beats and dropped
+beats get no position.
+
+Positions run on across chirps. A chirp is the run of data beats from a beat with
+TUSER bit 0 (chirp start) to the beat with TLAST. Detection works on the index
+``i`` of a position inside its chirp, counted from 0.
+
+Detector
+--------
+
+For each channel ``c`` and live position ``i`` the detector computes, with
+``a = |I|`` and ``b = |Q|`` (so 32768 for -32768):
+
+.. code-block:: text
+
+   e      = max(a, b) + (min(a, b) >> 1)          unsigned, up to 49152
+   slope  = |e - e_prev|                          e_prev of the same channel; 0 at i = 0
+   f_int  = floor >> 8                            floor is unsigned 24 bits, 8 fractional
+   hit    = (16 * e > THR_ENV * f_int) or (16 * slope > THR_SLOPE * f_int)
+
+``THR_ENV`` and ``THR_SLOPE`` are unsigned 8-bit multipliers with 4 fractional
+bits. The position votes when at least ``K`` channels hit (``K = 0`` makes every
+position vote).
+
+After the hit decision each channel's floor moves towards the envelope:
+
+.. code-block:: text
+
+   diff  = (e << 8) - floor                       signed
+   floor = floor + (diff >>> shift)               arithmetic shift, rounds towards minus infinity
+   shift = TAU       outside a burst
+   shift = TAU + 4   inside a burst (the position votes, or a burst is open after step 2 below)
+
+The floor is 0xFFFF00 after reset and keeps its value across chirps and
+configuration changes. With the threshold at 1.0 or more no position can vote
+until the floor has come down to the signal, so a noise step or the start-up
+can't hold the floor down for good.
+
+Bursts and segments
+-------------------
+
+A vote at ``i`` marks positions ``i - D_PRE`` to ``i + D_POST``, clipped to the
+chirp. Marked runs whose gap is under 64 positions merge into one burst, and a
+burst is cut into segments of at most 512 positions counted from its first
+position. The detector keeps ``open``, the segment start ``s`` and the burst end
+``E`` (last vote plus ``D_POST``), and handles each position in this order:
+
+1. Gap closing: if ``open`` and ``i > E + 64 + D_PRE``, the segment ``[s, E]``
+   closes and ``open`` clears.
+2. Vote: if the position votes and nothing is open, ``open`` sets and
+   ``s = max(i - D_PRE, 0)``. In either case ``E = i + D_POST``.
+3. Cut: if ``open``, ``i >= s + 512`` and ``E >= s + 512``, the segment
+   ``[s, s + 511]`` closes and ``s`` moves on by 512. The next segment is a
+   continuation of the same burst.
+4. Accumulation: if the position votes, its outer product is added to the
+   open segment's covariance.
+5. TLAST: if the position is the chirp's last and ``open``, the segment
+   ``[s, min(E, i)]`` closes and ``open`` clears.
+
+Steps 1 and 3 are closings before the position's accumulation, step 5 is one
+after it. Within a chirp closings are at least 65 positions apart; only TLAST
+closes sooner. A gap closing and a TLAST closing can fall on the same position.
+
+Each closing writes one descriptor (first and last position, vector slot and
+mode). Its mode is decided when it closes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - drain copy free
+     - drain copy occupied
+   * - has at least one vote
+     - own covariance, new vector slot
+     - continuation: previous segment's vector; first segment: unrepaired
+   * - has no vote (dilation or gap only)
+     - previous segment's vector
+     - previous segment's vector
+
+A segment without a vote is always a continuation, since a burst's first
+segment holds its first vote. Reusing a vector inherits the previous segment's
+mode, so a continuation of an unrepaired segment is unrepaired.
+
+Covariance
+----------
+
+For each voting position the 36 entries of the upper triangle of ``x xH`` are
+accumulated, in this order (entry ``e`` is operation ``8 + e``):
+``(0,0), (0,1) ... (0,7), (1,1), (1,2) ... (6,7), (7,7)``. For ``j >= k``:
+
+.. code-block:: text
+
+   R[j][k].re += xj.re * xk.re + xj.im * xk.im
+   R[j][k].im += xj.im * xk.re - xj.re * xk.im          0 on the diagonal
+
+Each accumulator is 42 bits, real and imaginary (512 products of
+(-32768, -32768) reach 2^40, so 41 bits would overflow). A closing that takes
+the drain copy moves the accumulators there in one cycle and clears them;
+other closings clear them.
+
+The drain writes the covariance as 32 words of 64 bits into one half of the
+covariance SRAM, after a common right shift ``sh = max(0, bitlen(maxdiag) - 31)``
+where ``maxdiag`` is the largest diagonal entry. Every entry is shifted
+arithmetically by ``sh``; no entry then leaves 32 signed bits, since no
+off-diagonal part exceeds the largest diagonal entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - low half (bits 31:0)
+     - high half (bits 63:32)
+   * - 0 to 3
+     - ``R[2n][2n]``
+     - ``R[2n+1][2n+1]``
+   * - 4 to 31
+     - real part of the off-diagonal entries in the order above
+     - imaginary part
+
+A drain copy is occupied from its move until its last word is written. A drain
+can only start when a half of the covariance SRAM is free; the solver frees a
+half when it has read it for the last time.
+
+Solver
+------
+
+The solver takes covariances in the order they were drained. With ``R`` the
+Hermitian matrix of the 32 words (``R[k][j] = conj(R[j][k])``):
+
+.. code-block:: text
+
+   m    = lowest channel with the largest diagonal entry
+   w    = 16384 in channel m, 0 elsewhere             (complex, 16-bit parts)
+   repeat 8 times:
+     u_j  = sum over k of R[j][k] * w_k               exact, complex
+     M    = max over j of max(|u_j.re|, |u_j.im|)
+     if M == 0: the vector is zero; stop
+     n    = bitlen(M) - 15
+     w_j  = u_j >>> n   (or u_j << -n when n < 0)     each part, M's part lands in [2^14, 2^15)
+   q     = isqrt(sum over j of w_j.re^2 + w_j.im^2)   floor
+   r     = floor(2^32 / q)
+   v_j   = sat16((w_j * r + 2^16) >>> 17)             each part, saturated to [-32768, 32767]
+
+A covariance whose diagonal is all zero gives the zero vector. The result is
+written as one 64-bit word into each of the four vector SRAMs at the
+descriptor's vector slot: vector SRAM ``n`` holds channels ``2n`` (low 32 bits)
+and ``2n + 1`` (high 32 bits), each with the real part in the low 16 bits. The
+budget is 400 cycles a covariance, reading each covariance word once an
+iteration (256 reads).
+
+Read side
+---------
+
+The read side reads one position a slot at most, in position order. Position
+``p`` may be read when either
+
+* the write side has written ``p + 896``, or
+* ``p``'s chirp has ended, with TLAST at position ``last`` written ``a`` slots
+  ago, and ``a + (last - p) >= 896``.
+
+At full rate both give the same slot, 896 slots after ``p`` was written. The
+second rule keeps a slowly delivered chirp from being read before its
+descriptors exist. A read also needs an egress credit, and, inside a segment of
+mode own covariance or reuse, the vector of its slot. The head descriptor tells
+whether ``p`` lies in a segment; descriptors come in position order and the
+read side drops each after its last position.
+
+The snapshot is read from the delay line and projected with vector ``v``:
+
+.. code-block:: text
+
+   s    = (sum over j of conj(v_j) * y_j + 2^14) >>> 15     complex, 19 bits
+   z_j  = sat16(y_j - ((v_j * s + 2^14) >>> 15))           each part
+
+``v`` is zero outside segments, in unrepaired segments, for the zero vector and
+under bypass, so ``z = y`` there. TUSER of the egress beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - bits 8:1
+     - bit 9
+   * - outside every segment
+     - 0
+     - 0
+   * - in a segment with a nonzero vector, no bypass
+     - all ones
+     - 0
+   * - in a segment that is unrepaired, has the zero vector, or is under bypass
+     - 0
+     - 1
+
+A repaired snapshot carries ``z`` on all eight channels, so all eight repair
+flags are set together.
+
+Egress
+------
+
+The lanes never stall, so every read ends in the egress queue a fixed number of
+cycles later. The queue has four entries, its head being the egress register,
+and the read side issues reads only against its credits. The egress register
+loads when it is empty or ``m_axis_tready`` is high.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - ingress
+     - ``dim_ingress``, ``dim_chirp_queue``
+     - input skid register, configuration shadows, chirp tracking, chirp queue
+   * - detector
+     - ``dim_detector``, ``dim_detector_channel``
+     - envelope, slope, floor and hit per channel, vote, bursts and segments
+   * - descriptors
+     - ``dim_descriptor_queue``
+     - modes, vector slots, descriptor SRAM
+   * - delay line
+     - ``dim_delay_line``, ``dim_delay_bank``
+     - eight 512x64 SRAMs with their pin registers
+   * - read sequencer
+     - ``dim_read_sequencer``, ``dim_vector_queue``
+     - release rules, credits, vector loading, four vector SRAMs
+   * - MAC lanes
+     - ``dim_lane_array``, ``dim_mac_lane``
+     - operation schedule, accumulators and drain copies, projection
+   * - covariance
+     - ``dim_cov_store``
+     - drain and shift, covariance SRAM, solver's read port
+   * - solver
+     - ``dim_solver``
+     - power iteration, normalization, reciprocal square root
+   * - egress
+     - ``dim_egress``
+     - egress queue, egress register, credits
+   * - wrappers
+     - ``dim_sram_512x64``, ``dim_sram_64x64``, ``dim_clock_gate``, ``dim_reset_sync``
+     - kit macros and cells
+
+MAC lane schedule
+-----------------
+
+The lanes do 54 operations a slot: 0 to 7 are the terms of ``s`` on the delayed
+snapshot, 8 to 43 the covariance entries of the live snapshot when it votes,
+44 to 51 the terms of ``z``, and 52 and 53 are idle. Operation ``k`` runs in
+lane ``k mod NUM_LANES`` in cycle ``k div NUM_LANES`` of the slot. At 7 lanes
+the last ``s`` operation issues in cycle 1 and the first ``z`` operation in
+cycle 6, which leaves four cycles for the product, the sum across lanes, the
+rounding and the distribution of ``s``. At 9 lanes the gap is cycles 1 to 3,
+which the same pipeline fits, so ``z`` always runs in the same slot as ``s``.
+Each lane keeps the accumulators of its own operations and their drain copy.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - count
+     - use
+     - accesses
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 8
+     - delay line of one channel, two positions a word (position ``p`` at address ``p >> 1``, half ``p & 1``)
+     - one half-word write and one word read a slot
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 4
+     - vector queue, channels ``2n`` and ``2n + 1`` of each vector
+     - one write and one read a segment
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - covariance, two halves of 32 words
+     - 32 writes and 256 solver reads a covariance
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - descriptors, 64 entries
+     - one write and one read a segment
+
+Every SRAM sits behind a wrapper that ties the BIST pins off and ``A_DLY``
+high. Read data goes into a register at the macro's pins with no logic in
+front of it, since clock to ``A_DOUT`` is 6.4 to 6.6 ns at the slow corner for
+the 512x64.
+
+Clocks, reset and scan
+======================
+
+There is one clock, on port ``clk``. ``rst_n`` is sampled by a two-flop
+synchronizer, so the functional reset is asserted and released on clock edges;
+every other register uses its output as an asynchronous clear. In
+``scan_mode`` the synchronizer is bypassed and the SRAM enables are held off.
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind ``dim_clock_gate``, with the
+test enable on ``scan_en``: one for each lane's accumulators and drain copy, one
+for the solver and one for the detector's floors.
