@@ -122,8 +122,9 @@ A transfer takes place in a cycle where ``s_axis_tvalid`` and
 
 A data beat with TLAST ends its chirp (a chirp may be a single beat that has
 both TUSER bit 0 and TLAST). Every accepted data beat of a chirp leaves the
-block as exactly one egress beat, in order, with the same chirp start and
-TLAST. Dropped beats and configuration beats leave nothing.
+block as exactly one egress beat, in order. Its TUSER bit 0 is set only on the
+chirp's first beat and its TLAST only on the chirp's last, so a TUSER bit 0
+inside an open chirp does not reappear at the egress. Dropped beats and configuration beats leave nothing.
 
 The ingress accepts at most one data beat a slot (8 cycles at 7 lanes), so the
 full rate is one snapshot every 8 cycles. ``s_axis_tready`` falls when the

@@ -65,7 +65,7 @@ For each channel ``c`` and live position ``i`` the detector computes, with
 .. code-block:: text
 
    e      = max(a, b) + (min(a, b) >> 1)          unsigned, up to 49152
-   slope  = |e - e_prev|                          e_prev of the same channel; 0 at i = 0
+   slope  = |e - e_prev|                          e_prev of the same channel; slope is 0 at i = 0
    f_int  = floor >> 8                            floor is unsigned 24 bits, 8 fractional
    hit    = (16 * e > THR_ENV * f_int) or (16 * slope > THR_SLOPE * f_int)
 
@@ -137,7 +137,8 @@ Covariance
 
 For each voting position the 36 entries of the upper triangle of ``x xH`` are
 accumulated, in this order (entry ``e`` is operation ``8 + e``):
-``(0,0), (0,1) ... (0,7), (1,1), (1,2) ... (6,7), (7,7)``. For ``j >= k``:
+``(0,0), (0,1) ... (0,7), (1,1), (1,2) ... (6,7), (7,7)``. For each listed pair
+``(j, k)``, so ``j <= k``, the entry is ``R[j][k]``, the sum of ``xj * conj(xk)``:
 
 .. code-block:: text
 
@@ -220,10 +221,11 @@ The snapshot is read from the delay line and projected with vector ``v``:
 
 .. code-block:: text
 
-   s    = (sum over j of conj(v_j) * y_j + 2^14) >>> 15     complex, 19 bits
+   s    = (sum over j of conj(v_j) * y_j + 2^14) >>> 15     complex, kept to 19 bits
    z_j  = sat16(y_j - ((v_j * s + 2^14) >>> 15))           each part
 
-``v`` is zero outside segments, in unrepaired segments, for the zero vector and
+A unit vector keeps each part of ``s`` within 19 bits; a vector of larger norm
+would wrap there, and the solver never gives one. ``v`` is zero outside segments, in unrepaired segments, for the zero vector and
 under bypass, so ``z = y`` there. TUSER of the egress beat:
 
 .. list-table::
