@@ -1,0 +1,45 @@
+# A-step sign-off of the one flat level
+include = "signoff/dunkeld_im.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/dunkeld_im.v"
+def = "build/flow/final/dunkeld_im.def"
+gds = "build/flow/final/dunkeld_im.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan chains are stitched by placement; in function scan_en is 0
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after a first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is an outside pin sampled by the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan mode the synchronizer is bypassed and the tester drives the clear directly"
+
+[power]
+workload = "test=workload"
