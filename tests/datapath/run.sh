@@ -1,0 +1,30 @@
+#!/bin/sh
+# Builds the data path testbench with Verilator and runs every test.
+# Usage: [LANE_CYCLES=n] tests/datapath/run.sh [SLOT_CYCLES] [test ...]
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+slot_cycles=${1:-8}
+[ $# -gt 0 ] && shift
+tests=${*:-"delay fullrate halfrate backpressure holdoff ingress latevector"}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+build=$root/build/datapath/sim_$slot_cycles
+
+mkdir -p "$build"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+  --top-module dim_datapath_tb -GSLOT_CYCLES="$slot_cycles" -GLANE_CYCLES="${LANE_CYCLES:-18}" --Mdir "$build" -o tb \
+  "$root/rtl/dim_pkg.sv" "$root/rtl/dim_slot_timer.sv" \
+  "$root/rtl/dim_sram_512x64.sv" "$root/rtl/dim_sram_64x64.sv" \
+  "$root/rtl/dim_ingress.sv" "$root/rtl/dim_chirp_queue.sv" \
+  "$root/rtl/dim_delay_bank.sv" "$root/rtl/dim_delay_line.sv" \
+  "$root/rtl/dim_vector_queue.sv" "$root/rtl/dim_read_sequencer.sv" "$root/rtl/dim_egress.sv" \
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$root/tests/datapath/dim_datapath_tb.sv" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+
+status=0
+for test in $tests; do
+  "$build/tb" +test="$test" > "$build/$test.log" 2>&1 || true
+  grep -v "^- " "$build/$test.log" | tail -n 12
+  tail -n 1 "$build/$test.log" | grep -q "^BENCH PASS" || status=1
+done
+exit $status
