@@ -120,9 +120,12 @@ module dim_detector
   // Floor clock
   logic floor_clk;
 
+  // The gate also opens during reset, so the floors see a clock edge while the
+  // clear is asserted. A simulator that starts with the clear already low and
+  // the gate shut would otherwise leave them at their power-up value.
   dim_clock_gate u_floor_gate (
     .clk       (clk),
-    .enable    (stage_floor),
+    .enable    (stage_floor | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (floor_clk)
   );

@@ -116,9 +116,11 @@ module dim_solver (
 
   assign busy = (state != SOLVE_IDLE);
 
+  // Open during reset too, so the clear reaches these registers in a
+  // simulation that starts with the clear already asserted
   dim_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (busy | cov_avail),
+    .enable    (busy | cov_avail | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
