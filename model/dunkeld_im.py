@@ -11,15 +11,19 @@ FLOOR_RESET = 0xFFFF00
 FLOOR_SLOW_SHIFT = 4
 ITERATIONS = 8
 
-# Covariance path timing in cycles. These are placeholders until the RTL is
-# measured, and the case generator keeps every closing at least MIN_MARGIN
-# cycles away from the moment the drain copy frees, so small errors here
-# cannot change a result.
+# Covariance path timing in cycles, as the RTL runs it at 7 lanes. A closing
+# is seen one slot after its position; the lanes load the drain copy 2 cycles
+# into that slot, or a slot later for a TLAST closing. The drain needs a free
+# half and takes DRAIN_CYCLES; the solver releases its half RELEASE_CYCLES
+# after it starts and writes the vector SOLVE_CYCLES after it starts. The case
+# generator keeps every closing at least MIN_MARGIN cycles away from the
+# moment the drain copy frees, so a small error here cannot change a result.
 SLOT_CYCLES = 8
-DRAIN_LEAD_CYCLES = 8
-DRAIN_CYCLES = 45
-SOLVE_CYCLES = 380
-SOLVE_ZERO_CYCLES = 380
+LOAD_CYCLES = 2
+DRAIN_CYCLES = 49
+RELEASE_CYCLES = 292
+SOLVE_CYCLES = 356
+DRAIN_WRITES = 32
 COV_HALVES = 2
 MIN_MARGIN = 24
 
@@ -27,10 +31,10 @@ MIN_MARGIN = 24
 @dataclass(frozen=True)
 class Timing:
     slot_cycles: int = SLOT_CYCLES
-    drain_lead: int = DRAIN_LEAD_CYCLES
+    load: int = LOAD_CYCLES
     drain: int = DRAIN_CYCLES
+    release: int = RELEASE_CYCLES
     solve: int = SOLVE_CYCLES
-    solve_zero: int = SOLVE_ZERO_CYCLES
     halves: int = COV_HALVES
 
 
@@ -353,6 +357,7 @@ class DunkeldIM:
         self.copy_free = None
         self.half_free = [0] * timing.halves
         self.solver_free = 0
+        self.solving = None
         self.drains = 0
         self.stats = {"votes": 0, "dropped": 0, "config": 0, "projected": 0,
                       "saturated": 0, "vector_saturated": 0}
@@ -367,12 +372,13 @@ class DunkeldIM:
                 self.chirps[-1].length if self.chirps else 0,
                 self.chirps[-1].last_slot if self.chirps else None,
                 len(self.segments), self.previous_segment, self.copy_free,
-                list(self.half_free), self.solver_free, self.drains, dict(self.stats))
+                list(self.half_free), self.solver_free, self.solving, self.drains,
+                dict(self.stats))
 
     def restore(self, state):
         (self.shadow, floors, previous, tracker, acc, self.chirp_open, positions,
          chirps, length, last_slot, segments, self.previous_segment, self.copy_free,
-         half_free, self.solver_free, self.drains, stats) = state
+         half_free, self.solver_free, self.solving, self.drains, stats) = state
         self.floors = list(floors)
         self.previous = list(previous)
         (self.tracker.open, self.tracker.start, self.tracker.end,
@@ -454,7 +460,9 @@ class DunkeldIM:
 
     def _resolve(self, segment):
         timing = self.timing
-        cycle = segment.slot * timing.slot_cycles
+        # the descriptor queue samples the drain copy at the start of the
+        # slot after the closing position
+        cycle = (segment.slot + 1) * timing.slot_cycles - 1
         if segment.votes:
             if self.copy_free is not None:
                 segment.margin = abs(cycle - self.copy_free)
@@ -479,13 +487,35 @@ class DunkeldIM:
         # drain into a free half, then the solver in drain order
         half = self.drains % timing.halves
         self.drains += 1
-        start = max(cycle + timing.drain_lead, self.half_free[half])
+        loaded = cycle + 1 + timing.load
+        if segment.kind == "tlast":
+            loaded += timing.slot_cycles
+        start = max(loaded, self.half_free[half])
         self.copy_free = start + timing.drain
+        self._stall_solver(self.copy_free - DRAIN_WRITES, self.copy_free)
         solve_start = max(self.copy_free, self.solver_free)
-        duration = timing.solve_zero if is_zero(segment.vector) else timing.solve
-        self.solver_free = solve_start + duration
-        self.half_free[half] = self.solver_free
+        release = solve_start + timing.release
+        self.solving = (solve_start, release, half)
+        self.half_free[half] = release + 1
+        self.solver_free = solve_start + timing.solve + 1
         segment.vector_ready = self.solver_free
+
+    def _stall_solver(self, first, end):
+        # drain writes win the SRAM port, so each one that falls in the
+        # solver's reads holds them back a cycle
+        if self.solving is None:
+            return
+        solve_start, release, half = self.solving
+        stalls = 0
+        while True:
+            overlap = max(0, min(end, release + stalls) - max(first, solve_start))
+            if overlap == stalls:
+                break
+            stalls = overlap
+        if stalls:
+            self.solving = (solve_start, release + stalls, half)
+            self.half_free[half] += stalls
+            self.solver_free += stalls
 
     def _inherit(self, segment):
         previous = self.previous_segment

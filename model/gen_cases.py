@@ -553,11 +553,12 @@ def case_queues():
 
     def chain(trial):
         for number, length in enumerate(lengths):
-            frame = case.noise_frame(length + trial % 3)
-            add_interference(frame, 0, length + trial % 3, INTERFERENCE_LEVEL,
+            size = length + (trial * 7 + number * (trial + 3)) % 16
+            frame = case.noise_frame(size)
+            add_interference(frame, 0, size, INTERFERENCE_LEVEL,
                              random_direction(rng), rng)
             case.chirp(frame)
-    _, segments = case.attempt(chain, 30)
+    _, segments = case.attempt(chain, 200)
     case.expect(sum(s.mode == "unrepaired" for s in segments) >= 3
                 and sum(s.mode == "own" for s in segments) >= 3,
                 "closings that find the drain copy occupied")

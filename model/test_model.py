@@ -198,7 +198,7 @@ class DrainOccupancy(unittest.TestCase):
                                     (1024, 1025, "tlast", "reuse")])
         self.assertIs(model.segments[2].vector, model.segments[1].vector)
         self.assertEqual(model.segments[2].margin,
-                         dim.DRAIN_LEAD_CYCLES + dim.DRAIN_CYCLES - dim.SLOT_CYCLES)
+                         dim.LOAD_CYCLES + 1 + dim.DRAIN_CYCLES - dim.SLOT_CYCLES)
 
     def test_first_segment_unrepaired(self):
         # votes at 35 and 100 without dilation: the gap closing of the first
