@@ -24,22 +24,64 @@
     "rtl/dunkeld_im.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.0, "target_ns": 8.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "dunkeld_im_tb",
-    "files": ["tb/dunkeld_im_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/dunkeld_im_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=zero",
+      "+test=config",
+      "+test=queues",
+      "+test=noise",
+      "+test=slow",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dunkeld_im.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_snapshot", "claimed": 8.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_snapshot",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
