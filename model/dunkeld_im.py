@@ -12,14 +12,14 @@ FLOOR_SLOW_SHIFT = 4
 ITERATIONS = 8
 
 # Covariance path timing in cycles, as the RTL runs it at 7 lanes. A closing
-# is seen one slot after its position; the lanes load the drain copy 2 cycles
+# is seen one slot after its position; the lanes load the drain copy 3 cycles
 # into that slot, or a slot later for a TLAST closing. The drain needs a free
 # half and takes DRAIN_CYCLES; the solver releases its half RELEASE_CYCLES
 # after it starts and writes the vector SOLVE_CYCLES after it starts. The case
 # generator keeps every closing at least MIN_MARGIN cycles away from the
 # moment the drain copy frees, so a small error here cannot change a result.
 SLOT_CYCLES = 8
-LOAD_CYCLES = 2
+LOAD_CYCLES = 3
 DRAIN_CYCLES = 49
 RELEASE_CYCLES = 292
 SOLVE_CYCLES = 356

@@ -1,6 +1,6 @@
 // The MAC lanes with what they share: the s reduction tree, the closing
 // controls, the projection output and the drain read mux. Operation k of the
-// slot runs in lane k mod NUM_LANES. Moves and clears act in cycle 1, after the
+// slot runs in lane k mod NUM_LANES. Moves and clears act in cycle 2, after the
 // previous slot's last accumulation and before the slot's first. The z register
 // is loaded with y once the previous result has left, and each lane then
 // replaces its channels with y - v s, so y needs no copy of its own.
@@ -45,7 +45,7 @@ module dim_lane_array #(
 
   // The last z term is written in cycle OUTPUT_CYCLE - 1 of the next slot, and
   // the result is presented in cycle OUTPUT_CYCLE.
-  localparam int OUTPUT_CYCLE = Z_LAST_CYCLE + 3 - SLOT_CYCLES;
+  localparam int OUTPUT_CYCLE = Z_LAST_CYCLE + 4 - SLOT_CYCLES;
 
   // Closings and votes held for the next slot
   logic acc_valid_prev;
@@ -72,8 +72,8 @@ module dim_lane_array #(
       clear <= 1'b0;
       drain_loaded <= 1'b0;
     end else begin
-      move <= (slot_phase == 5'd0) & (pre_move | post_move_held);
-      clear <= (slot_phase == 5'd0) & (pre_clear | post_clear_held);
+      move <= (slot_phase == 5'd1) & (pre_move | post_move_held);
+      clear <= (slot_phase == 5'd1) & (pre_clear | post_clear_held);
       drain_loaded <= move;
     end
   end
@@ -81,10 +81,8 @@ module dim_lane_array #(
   // Lanes
   logic [18:0]         s_re;
   logic [18:0]         s_im;
-  logic [31:0]         s_rr [NUM_LANES];
-  logic [31:0]         s_ii [NUM_LANES];
-  logic [31:0]         s_ri [NUM_LANES];
-  logic [31:0]         s_ir [NUM_LANES];
+  logic [33:0]         s_term_re [NUM_LANES];
+  logic [33:0]         s_term_im [NUM_LANES];
   logic [31:0]         z_result [NUM_LANES];
   logic [ACC_BITS-1:0] lane_drain_re [NUM_LANES];
   logic [ACC_BITS-1:0] lane_drain_im [NUM_LANES];
@@ -108,10 +106,8 @@ module dim_lane_array #(
       .s_re           (s_re),
       .s_im           (s_im),
       .y_hold         (z_data),
-      .s_rr           (s_rr[lane]),
-      .s_ii           (s_ii[lane]),
-      .s_ri           (s_ri[lane]),
-      .s_ir           (s_ir[lane]),
+      .s_term_re      (s_term_re[lane]),
+      .s_term_im      (s_term_im[lane]),
       .z_result       (z_result[lane]),
       .drain_index    (drain_index),
       .drain_re       (lane_drain_re[lane]),
@@ -128,16 +124,16 @@ module dim_lane_array #(
   logic [33:0] s_next_im;
 
   always_comb begin
-    s_next_re = (S_LAST_CYCLE == 0 || slot_phase == 5'd2) ? 34'd16384 : s_sum_re;
-    s_next_im = (S_LAST_CYCLE == 0 || slot_phase == 5'd2) ? 34'd16384 : s_sum_im;
+    s_next_re = (S_LAST_CYCLE == 0 || slot_phase == 5'd3) ? 34'd16384 : s_sum_re;
+    s_next_im = (S_LAST_CYCLE == 0 || slot_phase == 5'd3) ? 34'd16384 : s_sum_im;
     for (int lane = 0; lane < S_LANES; lane++) begin
-      s_next_re = s_next_re + 34'(signed'(s_rr[lane])) + 34'(signed'(s_ii[lane]));
-      s_next_im = s_next_im + 34'(signed'(s_ri[lane])) - 34'(signed'(s_ir[lane]));
+      s_next_re = s_next_re + s_term_re[lane];
+      s_next_im = s_next_im + s_term_im[lane];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_phase >= 5'd2 && slot_phase <= 5'(S_LAST_CYCLE + 2)) begin
+    if (slot_phase >= 5'd3 && slot_phase <= 5'(S_LAST_CYCLE + 3)) begin
       s_sum_re <= s_next_re;
       s_sum_im <= s_next_im;
     end
@@ -153,7 +149,7 @@ module dim_lane_array #(
     for (int channel = 0; channel < 8; channel++) begin
       if (slot_phase == 5'(OUTPUT_CYCLE)) begin
         z_data[32*channel +: 32] <= y_data[32*channel +: 32];
-      end else if (slot_phase == 5'(((44 + channel) / NUM_LANES + 2) % SLOT_CYCLES)) begin
+      end else if (slot_phase == 5'(((44 + channel) / NUM_LANES + 3) % SLOT_CYCLES)) begin
         z_data[32*channel +: 32] <= z_result[(44 + channel) % NUM_LANES];
       end
     end

@@ -1,10 +1,10 @@
 // One MAC lane. In cycle c of the slot it issues operation c * NUM_LANES + LANE
-// into a complex multiplier with registered operands and products. Covariance
-// products are added into a ring of accumulators that turns once per voting
-// slot, so the accumulator at the end of the ring always belongs to the product
-// at hand and no read or write select is needed. Products of s terms go to the
-// array's reduction tree, and products of z terms are rounded, subtracted from
-// y and saturated here.
+// into a complex multiplier with registered operands and products, and a third
+// stage combines the four products into one complex term. Covariance terms are
+// added into a ring of accumulators that turns once per voting slot, so the
+// accumulator at the end of the ring always belongs to the term at hand. s terms
+// go to the array's reduction tree, and z terms are subtracted from y and
+// saturated here.
 module dim_mac_lane #(
   parameter int NUM_LANES = 7,
   parameter int LANE = 0
@@ -26,10 +26,8 @@ module dim_mac_lane #(
   input  logic [18:0]                  s_im,
   input  logic [255:0]                 y_hold,
 
-  output logic [31:0]                  s_rr,
-  output logic [31:0]                  s_ii,
-  output logic [31:0]                  s_ri,
-  output logic [31:0]                  s_ir,
+  output logic [33:0]                  s_term_re,
+  output logic [33:0]                  s_term_im,
   output logic [31:0]                  z_result,
 
   input  logic [5:0]                   drain_index,
@@ -111,12 +109,14 @@ module dim_mac_lane #(
   logic signed [15:0] select_a_im;
   logic signed [18:0] select_b_re;
   logic signed [18:0] select_b_im;
+  logic               select_z;
 
   always_comb begin
     select_a_re = '0;
     select_a_im = '0;
     select_b_re = '0;
     select_b_im = '0;
+    select_z = 1'b0;
     for (int cycle = 0; cycle < SLOT_CYCLES; cycle++) begin
       if (slot_phase == 5'(cycle)) begin
         if (op_kind(cycle) == KIND_S) begin
@@ -136,6 +136,7 @@ module dim_mac_lane #(
           select_a_im = part(proj_vector, op_channel(cycle), 1);
           select_b_re = s_re;
           select_b_im = s_im;
+          select_z = 1'b1;
         end
       end
     end
@@ -146,16 +147,19 @@ module dim_mac_lane #(
   logic signed [15:0] a_im;
   logic signed [18:0] b_re;
   logic signed [18:0] b_im;
+  logic               operand_z;
   logic signed [34:0] rr;
   logic signed [34:0] ii;
   logic signed [34:0] ri;
   logic signed [34:0] ir;
+  logic               product_z;
 
   always_ff @(posedge clk) begin
     a_re <= select_a_re;
     a_im <= select_a_im;
     b_re <= select_b_re;
     b_im <= select_b_im;
+    operand_z <= select_z;
   end
 
   always_ff @(posedge clk) begin
@@ -163,10 +167,27 @@ module dim_mac_lane #(
     ii <= a_im * b_im;
     ri <= a_re * b_im;
     ir <= a_im * b_re;
+    product_z <= operand_z;
+  end
+
+  // Term stage
+  // s and covariance operations take x * conj(y) as rr + ii and ri - ir, while
+  // z operations take v * s as rr - ii and ri + ir.
+  logic signed [35:0] term_re;
+  logic signed [35:0] term_im;
+
+  always_ff @(posedge clk) begin
+    if (product_z) begin
+      term_re <= 36'(rr) - 36'(ii);
+      term_im <= 36'(ri) + 36'(ir);
+    end else begin
+      term_re <= 36'(rr) + 36'(ii);
+      term_im <= 36'(ri) - 36'(ir);
+    end
   end
 
   // Accumulator ring
-  // A product reaches the ring two cycles after its issue, which for the last
+  // A term reaches the ring three cycles after its issue, which for the last
   // operations of a slot falls into the next slot, where acc_valid_prev holds
   // the vote that goes with it.
   logic shift;
@@ -174,19 +195,29 @@ module dim_mac_lane #(
   always_comb begin
     shift = 1'b0;
     for (int cycle = 0; cycle < SLOT_CYCLES; cycle++) begin
-      if (op_kind(cycle) == KIND_COV && slot_phase == 5'((cycle + 2) % SLOT_CYCLES)) begin
-        shift = (cycle + 2 < SLOT_CYCLES) ? acc_valid : acc_valid_prev;
+      if (op_kind(cycle) == KIND_COV && slot_phase == 5'((cycle + 3) % SLOT_CYCLES)) begin
+        shift = (cycle + 3 < SLOT_CYCLES) ? acc_valid : acc_valid_prev;
       end
     end
   end
 
-  logic gated_clk;
+  logic acc_clk;
+  logic copy_clk;
 
-  dim_clock_gate u_clock_gate (
+  // Open during reset too, so the clear reaches the accumulators in a
+  // simulation that starts with the clear already asserted
+  dim_clock_gate u_acc_gate (
     .clk       (clk),
-    .enable    (shift | move | clear),
+    .enable    (shift | move | clear | ~reset_n),
     .scan_en   (scan_en),
-    .gated_clk (gated_clk)
+    .gated_clk (acc_clk)
+  );
+
+  dim_clock_gate u_copy_gate (
+    .clk       (clk),
+    .enable    (move),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
   );
 
   logic signed [ACC_BITS-1:0] acc_re [ENTRIES];
@@ -196,13 +227,13 @@ module dim_mac_lane #(
   logic signed [ACC_BITS-1:0] copy_re [ENTRIES];
   logic signed [ACC_BITS-1:0] copy_im [ENTRIES];
 
-  assign sum_re = acc_re[ENTRIES-1] + ACC_BITS'(rr) + ACC_BITS'(ii);
-  assign sum_im = acc_im[ENTRIES-1] + ACC_BITS'(ri) - ACC_BITS'(ir);
+  assign sum_re = acc_re[ENTRIES-1] + ACC_BITS'(term_re);
+  assign sum_im = acc_im[ENTRIES-1] + ACC_BITS'(term_im);
 
-  // The gated clock only ticks to shift, move or clear, and moves and clears
-  // fall in cycle 1, where no product reaches the ring, so a tick that is not
-  // a shift always empties the ring.
-  always_ff @(posedge gated_clk or negedge reset_n) begin
+  // The accumulator clock only ticks to shift, move or clear, and moves and
+  // clears fall in cycle 2, where no term reaches the ring, so a tick that is
+  // not a shift always empties the ring.
+  always_ff @(posedge acc_clk or negedge reset_n) begin
     if (!reset_n) begin
       for (int i = 0; i < ENTRIES; i++) begin
         acc_re[i] <= '0;
@@ -224,10 +255,16 @@ module dim_mac_lane #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (move) begin
-      copy_re <= acc_re;
-      copy_im <= acc_im;
+  // The copy clock ticks only on a move
+  always_ff @(posedge copy_clk) begin
+    copy_re <= acc_re;
+    copy_im <= acc_im;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(shift && (move || clear)))
+        else $error("move or clear in an accumulation cycle of lane %0d", LANE);
     end
   end
 
@@ -248,34 +285,37 @@ module dim_mac_lane #(
   // s terms
   generate
     if (S_OPS == 0) begin : g_no_s
-      assign s_rr = '0;
-      assign s_ii = '0;
-      assign s_ri = '0;
-      assign s_ir = '0;
-    end else begin : g_s
+      assign s_term_re = '0;
+      assign s_term_im = '0;
+    end else if (S_OPS == S_OPS_MAX) begin : g_s
+      assign s_term_re = 34'(term_re);
+      assign s_term_im = 34'(term_im);
+    end else begin : g_s_gated
       // A lane with fewer s operations than the slot has s cycles must keep its
-      // other products out of the tree.
+      // other terms out of the tree.
       logic s_gate;
 
-      always_comb begin
-        s_gate = (S_OPS == S_OPS_MAX);
-        for (int cycle = 0; cycle < SLOT_CYCLES; cycle++) begin
-          if (S_OPS != S_OPS_MAX && op_kind(cycle) == KIND_S && slot_phase == 5'(cycle + 2)) begin
-            s_gate = 1'b1;
+      always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+          s_gate <= 1'b0;
+        end else begin
+          s_gate <= 1'b0;
+          for (int cycle = 0; cycle < SLOT_CYCLES; cycle++) begin
+            if (op_kind(cycle) == KIND_S && slot_phase == 5'(cycle + 2)) begin
+              s_gate <= 1'b1;
+            end
           end
         end
       end
 
-      assign s_rr = s_gate ? rr[31:0] : '0;
-      assign s_ii = s_gate ? ii[31:0] : '0;
-      assign s_ri = s_gate ? ri[31:0] : '0;
-      assign s_ir = s_gate ? ir[31:0] : '0;
+      assign s_term_re = s_gate ? 34'(term_re) : '0;
+      assign s_term_im = s_gate ? 34'(term_im) : '0;
     end
   endgenerate
 
   // z terms
-  // y - ((p + 2^14) >>> 15) is computed as (y * 2^15 - p + 2^14 - 1) >>> 15,
-  // which is the same integer and needs a single carry chain.
+  // y - ((p + 2^14) >>> 15) is computed as (y * 2^15 + 2^14 - 1 - p) >>> 15,
+  // which is the same integer and needs a single two-input carry chain.
   generate
     if (Z_OPS == 0) begin : g_no_z
       assign z_result = '0;
@@ -289,15 +329,15 @@ module dim_mac_lane #(
         y_re = '0;
         y_im = '0;
         for (int cycle = 0; cycle < SLOT_CYCLES; cycle++) begin
-          if (op_kind(cycle) == KIND_Z && (Z_OPS == 1 || slot_phase == 5'((cycle + 2) % SLOT_CYCLES))) begin
+          if (op_kind(cycle) == KIND_Z && (Z_OPS == 1 || slot_phase == 5'((cycle + 3) % SLOT_CYCLES))) begin
             y_re = part(y_hold, op_channel(cycle), 0);
             y_im = part(y_hold, op_channel(cycle), 1);
           end
         end
       end
 
-      assign z_sum_re = {{6{y_re[15]}}, y_re, 15'd0} - 37'(rr) + 37'(ii) + 37'sd16383;
-      assign z_sum_im = {{6{y_im[15]}}, y_im, 15'd0} - 37'(ri) - 37'(ir) + 37'sd16383;
+      assign z_sum_re = {{6{y_re[15]}}, y_re, 15'h3fff} - 37'(term_re);
+      assign z_sum_im = {{6{y_im[15]}}, y_im, 15'h3fff} - 37'(term_im);
 
       assign z_result[15:0] = saturate(z_sum_re);
       assign z_result[31:16] = saturate(z_sum_im);

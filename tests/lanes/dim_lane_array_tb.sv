@@ -333,13 +333,13 @@ module dim_lane_array_tb;
     end
 
     // Model, in the order the closings act
-    if (pre_move_next) schedule_move(now + 2);
+    if (pre_move_next) schedule_move(now + 3);
     if (pre_clear_next) clear_model();
     if (vote) begin
       accumulate(x);
       accumulated++;
     end
-    if (post_move_next) schedule_move(now + SLOT_CYCLES + 2);
+    if (post_move_next) schedule_move(now + SLOT_CYCLES + 3);
     if (post_clear_next) clear_model();
 
     acc_valid <= vote;
