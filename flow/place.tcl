@@ -1,0 +1,95 @@
+# Placement: global, scan stitching, repair, detailed
+
+source flow/setup.tcl
+source flow/scan.tcl
+load_stage pdn
+read_sdc constraints/func.sdc
+source flow/routing.tcl
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn* sg13g2_einvn* sg13g2_dl*}
+
+# Pin registers go in the rows right at their SRAM's pin edge, in the order of
+# the pins. The channels are soft blockages, so the placer would keep them out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [expr {round(3.78 * $dbu)}]
+set site_width [expr {round(0.48 * $dbu)}]
+set halo [expr {4 * $dbu + $row_height}]
+set pin_registers {}
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} continue
+  set registers {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    if {[string match A_BIST* [[$iterm getMTerm] getName]] || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+    lassign [$iterm getAvgXY] found x y
+    foreach other [[$iterm getNet] getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $sram || ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+      # A register that drives an SRAM input, or takes an SRAM output on D
+      if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
+      if {[$iterm isOutputSignal] && [[$other getMTerm] getName] ne "D"} continue
+      lappend pin_x($inst) $x
+    }
+  }
+  foreach inst [array names pin_x] {
+    lappend registers [list [expr {[tcl::mathop::+ {*}$pin_x($inst)] / [llength $pin_x($inst)]}] $inst]
+  }
+  array unset pin_x
+
+  set box [$sram getBBox]
+  set step [expr {[$sram getOrient] eq "MX" ? $row_height : -$row_height}]
+  if {$step < 0} {
+    set row [expr {[$core yMin] + (([$box yMin] - $halo - [$core yMin]) / $row_height) * $row_height}]
+  } else {
+    set row [expr {[$core yMin] + (([$box yMax] + $halo - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
+  }
+  set cursor [$box xMin]
+  foreach entry [lsort -real -index 0 $registers] {
+    lassign $entry x inst
+    set width [[$inst getMaster] getWidth]
+    set want [expr {(round($x - $width / 2.0) - [$core xMin]) / $site_width * $site_width + [$core xMin]}]
+    set left [expr {max($cursor, $want)}]
+    if {$left + $width > [$box xMax]} {
+      set row [expr {$row + $step}]
+      set left [$box xMin]
+    }
+    $inst setPlacementStatus PLACED
+    $inst setOrient [expr {(($row - [$core yMin]) / $row_height) % 2 ? "MX" : "R0"}]
+    $inst setLocation $left $row
+    $inst setPlacementStatus FIRM
+    set cursor [expr {$left + $width}]
+    lappend pin_registers $inst
+  }
+}
+puts "place: [llength $pin_registers] pin registers placed at their SRAMs"
+
+# First placement, for the chain order
+global_placement -density 0.7 -skip_io
+
+# Chains by location
+stitch_scan_chains 16
+
+# Placement with the chains, timing-driven
+global_placement -density 0.7 -timing_driven
+estimate_parasitics -placement
+
+# Electrical repair: the 16,000-load scan_en and other long nets get buffer trees
+repair_design
+
+# The legalizer takes the pin registers too, to snap them to free sites
+foreach inst $pin_registers {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+optimize_mirroring
+check_placement
+
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+
+save_stage place

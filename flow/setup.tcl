@@ -1,0 +1,18 @@
+# Libraries, parasitics and threads for every stage
+
+set_thread_count $::env(NUM_THREADS)
+
+read_liberty $::env(CELL_LIB_SLOW)
+foreach lib $::env(SRAM_LIBS_SLOW) {
+  read_liberty $lib
+}
+
+proc load_stage {stage} {
+  read_db $::env(FLOW_DIR)/$stage.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc save_stage {stage} {
+  write_db $::env(FLOW_DIR)/$stage.odb
+  write_def $::env(FLOW_DIR)/$stage.def
+}
