@@ -421,6 +421,13 @@ def case_zero():
     case.expect(len(segments) == 1 and segments[0].mode == "own",
                 "a burst of equal amplitudes and alternating signs")
 
+    # a weak, short burst: its covariance needs no shift, so every bit counts
+    frame = case.noise_frame(200)
+    add_interference(frame, 80, 3, 1500, random_direction(rng), rng)
+    segments = case.chirp(frame)
+    case.expect(len(segments) == 1 and segments[0].shift == 0 and segments[0].mode == "own",
+                "a weak burst whose covariance needs no shift")
+
     # full-scale bursts of 512 positions
     case.config(d_pre=0, d_post=0)
     full = [(-32768, -32768)] * dim.CHANNELS
@@ -546,6 +553,21 @@ def case_queues():
             add_interference(frame, rng.randrange(0, 50), rng.randrange(1, 12),
                              INTERFERENCE_LEVEL, random_direction(rng), rng)
         case.chirp(frame)
+    case.idle(1000)
+
+    # 66-position chirps with a vote at each end: a gap closing and a TLAST
+    # closing on the last position, so two descriptors a chirp and about 27
+    # of them held while the read side trails by 896 slots
+    case.config(d_pre=0, d_post=0)
+    impulse = steering(0.3)
+    for number in range(24):
+        frame = case.noise_frame(66)
+        for position in (0, 65):
+            frame[position] = [x + 4000 * d for x, d in zip(frame[position], impulse)]
+        case.chirp(frame)
+    case.config(d_pre=8, d_post=8)
+    case.chirp(case.noise_frame(200))
+    case.expect(case.model.occupancy()["descriptors"] >= 20, "the descriptor queue holds 20 or more")
     case.idle(1000)
 
     # a chain of short all-burst chirps overruns the drain copy
