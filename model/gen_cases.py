@@ -3,10 +3,12 @@
 
 import cmath
 import dataclasses
+import filecmp
 import math
 import os
 import random
 import sys
+import tempfile
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -691,5 +693,25 @@ def main(names):
             print(f"    {note}")
 
 
+def check():
+    """Regenerates every case in a scratch folder and compares it with tests/cases."""
+    stale = []
+    with tempfile.TemporaryDirectory() as scratch:
+        for name in CASES:
+            CASES[name]().finish().write(scratch)
+            for suffix in (".in.hex", ".out.hex"):
+                committed = os.path.join(CASES_DIR, name + suffix)
+                if not os.path.exists(committed) or not filecmp.cmp(
+                        committed, os.path.join(scratch, name + suffix), shallow=False):
+                    stale.append(name + suffix)
+    if stale:
+        print("cases differ from the model: " + " ".join(stale))
+        return 1
+    print(f"all {len(CASES)} cases agree with the model")
+    return 0
+
+
 if __name__ == "__main__":
+    if sys.argv[1:] == ["--check"]:
+        sys.exit(check())
     main(sys.argv[1:])

@@ -25,6 +25,6 @@ status=0
 for test in $tests; do
   "$build/tb" +test="$test" > "$build/$test.log" 2>&1 || true
   grep -v "^- " "$build/$test.log" | tail -n 12
-  tail -n 1 "$build/$test.log" | grep -q "^BENCH PASS" || status=1
+  grep -v "^- " "$build/$test.log" | tail -n 1 | grep -q "^BENCH PASS" || status=1
 done
 exit $status
