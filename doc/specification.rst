@@ -350,3 +350,152 @@ every other register uses its output as an asynchronous clear. In
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind ``dim_clock_gate``, with the
 test enable on ``scan_en``: one for each lane's accumulators and drain copy, one
 for the solver and one for the detector's floors.
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+At 7 lanes a slot is 8 cycles, so each channel runs at 125 MHz / 8 =
+15.6 MS/s, the rate of the decimation chain. The sustained workload of the
+testbench measures exactly 8.00 cycles a snapshot through back-to-back
+bursts.
+
+Delay and read-side margin
+--------------------------
+
+A position must not be read before its segment's vector is queued. The last
+closing that can cover a position ``p`` comes at most 639 positions after the
+segment's first position (511 positions of segment, then the 64-position
+merge window and a ``D_PRE`` of 63 before a gap closing is certain). After
+that the covariance needs one slot in the detector, up to 7 slots to load and
+drain, and up to 400 cycles (50 slots) in the solver:
+
+.. code-block:: text
+
+   639 + 1 + 7 + 50 = 697 slots  <  896 slots of delay
+
+so the vector is ready at least 199 slots before the read side reaches the
+segment's first position. The delay line holds 1,024 positions, which leaves
+128 positions for egress backpressure before the ingress stalls.
+
+Read-to-egress latency
+----------------------
+
+From the delay SRAM's read edge to the egress register the budget is 24
+cycles, because the sequencer schedules the range FFT from it. The pipeline
+is fixed, since the lanes never stall. The delay SRAM is read in the slot
+after the read decision, the lanes take the snapshot in the slot after that,
+and ``z`` leaves the lanes 11 cycles into that slot at 7 lanes. At full rate
+the testbench's workload sees every snapshot leave 7,200 cycles (896 slots and
+32 cycles) after it was accepted. Three reads are in flight on
+this path, so four egress credits keep the read side at one read a slot.
+
+Solver
+------
+
+The solver reads each of the 32 words once an iteration, 256 reads, in 356
+cycles from the start of a covariance to its vector. A drain that overlaps the
+reads takes the SRAM port for 32 cycles, which gives 388 cycles against the
+400-cycle budget.
+
+Clock, hold and insertion budgets
+---------------------------------
+
+The tree enters at the middle of the south edge, and the farthest sinks are
+the pin registers under the north delay SRAMs, about 2.9 mm away along the
+gaps. Insertion is budgeted at 3.0 ns, which the chip balances every block
+to. The SRAMs' clock pins are scheduled 0.5 ns before the registers, because
+their hold on ``A_DIN`` and ``A_BM`` is up to 1.05 ns at the slow corner and
+their clock-to-output of 6.6 ns leaves little of the cycle for the read
+register. Hold buffers are limited to 2% of the cell area, so a hold delay
+goes in front of a fan-out to many SRAM pins, one for each driving register.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.4 times as tall as it is wide. Utilization is the
+scan-inserted cell area plus the SRAM area over the core area, 62% at the
+start. With 2.34 mm2 of cells after scan insertion and 1.50 mm2 of SRAMs the
+core is 6.20 mm2, 2,106 by 2,948 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - north block
+     - delay lines 0 and 1 at the north edge, then 2 and 3, vector SRAMs 0 and 1, then the descriptor (west) and covariance (east) SRAMs, all in R0 with their pins facing south
+   * - south block
+     - delay lines 4 and 5 at the south edge, then 6 and 7, then vector SRAMs 2 and 3, all mirrored (MX) with their pins facing north
+   * - channels
+     - under each SRAM row, holding that row's pin registers under a soft blockage
+   * - middle gaps
+     - between the two SRAMs of each row, for escape wires and, in the south, the pins ``clk``, ``rst_n`` and scan
+   * - centre band
+     - ingress and detector in the west, lanes around the middle, solver, egress queue and egress registers in the east
+
+Every SRAM keeps its kit orientation or its mirror, so its Metal4 supply pins
+run north-south and are crossed by the Metal5 straps of the grid. Ingress pins
+sit on the west edge and egress pins on the east edge, both along the centre
+band.
+
+Power grid
+==========
+
+Metal1 rails feed the rows, Metal5 straps run east-west and TopMetal1 straps
+run north-south as the block's supply pins. Over each SRAM the Metal5 straps
+cross its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. Signals stay on
+Metal1 to Metal5, and TopMetal2 is left to the chip.
+
+Cell count
+==========
+
+The plan estimated 96,000 cells. The first synthesis gave 146,000, 1.5 times
+the estimate and within the sign-off size limit of 192,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+   * - MAC lanes (7)
+     - 64,474
+     - 8,378
+   * - solver
+     - 43,743
+     - 2,100
+   * - detector
+     - 17,894
+     - 2,008
+   * - egress
+     - 4,199
+     - 1,057
+   * - vector queue
+     - 3,343
+     - 1,015
+   * - delay line
+     - 3,008
+     - 1,141
+   * - chirp queue
+     - 2,724
+     - 517
+   * - read sequencer
+     - 2,559
+     - 561
+   * - ingress
+     - 1,977
+     - 579
+   * - covariance store
+     - 1,540
+     - 314
+   * - descriptor queue
+     - 516
+     - 121
+
+The solver is the largest departure from the plan (15,000 cells). Reading one
+covariance word a cycle needs eight 32-by-16 products and sixteen 52-bit
+accumulators to finish in 400 cycles. ``NUM_LANES`` stays at 7, the fewest
+lanes that give 8 cycles a snapshot and the setting nearest the planned size.
