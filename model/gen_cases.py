@@ -540,6 +540,19 @@ def case_config():
                 "dilation of 63 clipped at both chirp ends, merge at 63 and not at 64")
     case.config(d_pre=8, d_post=8)
     case.chirp(both_ends())
+
+    # K = 4 with only channels 0 to 3 hit: all eight channels are projected
+    # and flagged
+    case.config(k=4)
+    frame = case.noise_frame(300)
+    direction = random_direction(rng)
+    direction[4:] = [0j] * 4
+    add_interference(frame, 100, 60, INTERFERENCE_LEVEL, direction, rng)
+    segments = case.chirp(frame)
+    case.expect(len(segments) == 1 and segments[0].mode == "own",
+                "a burst on channels 0 to 3 alone with K = 4")
+    case.config(k=3)
+    case.chirp(case.noise_frame(200))
     return case
 
 
