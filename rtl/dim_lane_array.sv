@@ -153,18 +153,18 @@ module dim_lane_array #(
         z_data[32*channel +: 32] <= z_result[(44 + channel) % NUM_LANES];
       end
     end
-    if (slot_phase == 5'(OUTPUT_CYCLE)) begin
-      z_flags <= proj_flags;
-    end
   end
 
+  // The flags are cleared so that the egress sideband is known from reset on
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       z_pending <= 1'b0;
       z_valid <= 1'b0;
+      z_flags <= '0;
     end else begin
       if (slot_phase == 5'(OUTPUT_CYCLE)) begin
         z_pending <= y_valid;
+        z_flags <= proj_flags;
       end
       z_valid <= z_pending & (slot_phase == 5'(OUTPUT_CYCLE - 1));
     end
