@@ -1,15 +1,17 @@
 # Dunkeld-IM implementation flow. Tool commands are in tools/tools.mk.
 
-NUM_THREADS ?= 8
+# Thread count pinned, so runs compare and leave room beside them
+NUM_THREADS := 8
 export NUM_THREADS
 
 include tools/tools.mk
+include tests/tests.mk
 
 TOP := dunkeld_im
 BUILD := build/flow
 export FLOW_DIR := $(BUILD)
 
-# Kit views, slow corner. The platform's copies are the ones sign-off reads:
+# Kit views, slow and fast corners. The platform's copies are the ones sign-off reads:
 # its technology LEF names the via rules that the power grid writes into the DEF.
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -18,13 +20,15 @@ export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 export CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_LIBS_SLOW := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_LIBS_FAST := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 
 # Sources, package first
 RTL_FILES ?= rtl/dim_pkg.sv $(filter-out rtl/dim_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
 
-.PHONY: all synth synth-units floorplan place cts grt check pictures clean
-all: grt
+.PHONY: all synth synth-units floorplan place cts grt route final check pictures ci-flow clean
+all: final
 
 # Each stage reruns when the content of its inputs changes: a stage's .sum
 # file is rewritten only when the hashes of its inputs differ.
@@ -72,15 +76,51 @@ $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
 	$(call content_sum,$(BUILD)/place.odb flow/setup.tcl flow/cts.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
 $(BUILD)/grt.sum: $(BUILD)/cts.odb FORCE
 	$(call content_sum,$(BUILD)/cts.odb flow/setup.tcl flow/grt.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
+$(BUILD)/route.sum: $(BUILD)/grt.odb FORCE
+	$(call content_sum,$(BUILD)/grt.odb flow/setup.tcl flow/route.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
 
 # A stage's checkpoint follows only the content sum of its inputs
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	NETLIST=$(NETLIST) $(PNR_CMD) -log $(BUILD)/$*.log flow/$*.tcl > /dev/null || (tail -30 $(BUILD)/$*.log; exit 1)
 
+# Global route fails on overflow left in its last congestion table, unless
+# signoff/pending lists the overflow as an open miss; the router then takes it
+$(BUILD)/grt.odb: $(BUILD)/grt.sum
+	NETLIST=$(NETLIST) $(PNR_CMD) -log $(BUILD)/grt.log flow/grt.tcl > /dev/null || (tail -30 $(BUILD)/grt.log; exit 1)
+	@awk '/GRT-0096/ { table = 1 } table && /^Total/ { total = $$NF; table = 0 } \
+	  END { if (total == "") { print "grt: FAIL no congestion table"; exit 2 } print "grt: overflow " total; exit (total != 0) }' \
+	  $(BUILD)/grt.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q '^grt_overflow ' signoff/pending; then echo "grt: overflow listed in signoff/pending"; status=0; fi; \
+	  [ $$status -eq 0 ] || { rm -f $@; exit 1; }
+
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+
+# Final DEF and netlist, the GDS merged with the kit's layouts by KLayout, and
+# the layout picture drawn by OpenROAD
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+FINAL_DIR := $(BUILD)/final
+FIGURES := doc/figures
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+
+$(BUILD)/final.sum: $(BUILD)/route.odb FORCE
+	$(call content_sum,$(BUILD)/route.odb flow/setup.tcl flow/final.tcl flow/gds_merge.py flow/picture.tcl $(KIT_GDS),$(LAYOUT_SETTINGS))
+
+$(FINAL_DIR)/$(TOP).gds: $(BUILD)/final.sum
+	$(PNR_CMD) -log $(BUILD)/final.log flow/final.tcl > /dev/null || (tail -30 $(BUILD)/final.log; exit 1)
+	$(PYTHON_EXE) flow/gds_merge.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP) --out $@.tmp \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(KIT_GDS) --map $(PLATFORM_DIR)/sg13g2.map > $(BUILD)/gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/gds.log; exit 1)
+	mv $@.tmp $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$(FIGURES)/layout.png PICTURE_WIDTH=320 \
+	  PICTURE_OPTIONS="Layers/Metal1 false Layers/Metal2 false Layers/Metal5 false Layers/TopMetal1 false" \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/picture_final.log 2>&1
+
+final: $(FINAL_DIR)/$(TOP).gds
 
 # Floorplan and scan targets on the placed design
 check: $(BUILD)/place.odb
@@ -88,8 +128,6 @@ check: $(BUILD)/place.odb
 	  --lef $(CELL_LEF) $(SRAM_LEFS) --routing flow/routing.tcl
 
 # Pictures, drawn from the DEF files by OpenROAD, and the router's congestion map
-OPENROAD ?= openroad
-FIGURES := doc/figures
 pictures: $(BUILD)/grt.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/pdn.def PICTURE_PNG=$(FIGURES)/floorplan.png \
 	  PICTURE_OPTIONS="Layers/Metal1 false Layers/Metal2 false Layers/Metal3 false" \
@@ -99,7 +137,73 @@ pictures: $(BUILD)/grt.odb
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/picture_place.log 2>&1
 	python3 flow/congestion_map.py $(BUILD)/grt.def $(BUILD)/grt_congestion.rpt $(FIGURES)/congestion.png
 
+# The flow at full size through the final views, the floorplan check and the
+# early sign-off on the placed DEF. CI_CHECKS names further check targets.
+CI_CHECKS ?=
+ci-flow:
+	$(MAKE) synth floorplan place cts grt route final check
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def --out build/signoff_early
+	$(if $(strip $(CI_CHECKS)),$(MAKE) $(CI_CHECKS))
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Equivalence of the furthest layout's netlist to the RTL; EQUIV_LAYOUT picks
+# another layout (.odb or .def). The proof's commands are in tools/.
+CHECKS_DIR := build/checks
+EQUIV_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/route.odb $(BUILD)/place.odb))
+
+.PHONY: equiv
+equiv:
+	@mkdir -p $(CHECKS_DIR)
+	@test -n "$(EQUIV_LAYOUT)" || (echo "equiv: FAIL no layout"; exit 1)
+	NETLIST_LAYOUT=$(EQUIV_LAYOUT) NETLIST_OUT=$(CHECKS_DIR)/equiv_layout.v $(PNR_CMD) checks/write_netlist.tcl \
+	  > $(CHECKS_DIR)/equiv_netlist.log 2>&1 || (tail -5 $(CHECKS_DIR)/equiv_netlist.log; exit 1)
+	RTL_FILES="$(RTL_FILES)" tools/equivalence.sh $(CHECKS_DIR)/equiv_layout.v
+
+# The project's own checks of the targets that sign-off does not measure.
+# Each prints one PASS or FAIL line; checks/README.rst lists them.
+SCAN_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/route.def $(BUILD)/place.def))
+INSERTION_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/grt.odb $(BUILD)/cts.odb))
+HOLD_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/grt.odb $(BUILD)/cts.odb))
+OWN_CHECKS := check-scan check-xprop check-insertion check-hold-area check-latency
+export SIM_CMD
+
+# A layout check passes only on its own PASS line
+define layout_check
+	@mkdir -p $(CHECKS_DIR)
+	@test -n "$(2)" || (echo "$(3): FAIL no layout"; exit 1)
+	@CHECK_LAYOUT=$(2) $(PNR_CMD) checks/$(1).tcl > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep '^$(3): ' $(CHECKS_DIR)/$(1).log || echo "$(3): FAIL no verdict, see $(CHECKS_DIR)/$(1).log"; \
+	  test $$status -eq 0 && grep -q '^$(3): PASS' $(CHECKS_DIR)/$(1).log
+endef
+
+.PHONY: own-checks $(OWN_CHECKS)
+check-scan:
+	@mkdir -p $(CHECKS_DIR)
+	@test -n "$(SCAN_LAYOUT)" || (echo "scan: FAIL no layout"; exit 1)
+	@NETLIST_LAYOUT=$(SCAN_LAYOUT) NETLIST_OUT=$(CHECKS_DIR)/scan_layout.v $(PNR_CMD) checks/write_netlist.tcl \
+	  > $(CHECKS_DIR)/scan_netlist.log 2>&1 || (echo "scan: FAIL no netlist from $(SCAN_LAYOUT)"; exit 1)
+	@checks/scan_shift.sh $(CHECKS_DIR)/scan_layout.v
+
+check-xprop:
+	@checks/xprop.sh
+
+check-insertion:
+	$(call layout_check,insertion_delay,$(INSERTION_LAYOUT),insertion)
+
+check-hold-area:
+	$(call layout_check,hold_area,$(HOLD_LAYOUT),hold-area)
+
+check-latency:
+	@checks/latency.sh
+
+# Every check runs, and the target fails if any of them did
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	test -z "$$failed" || (echo "own checks failed:$$failed"; exit 1)

@@ -116,6 +116,51 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Port budgets again, now from the mean arrival with the SRAMs on the tree
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn* sg13g2_einvn*
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
+estimate_parasitics -placement
+
+# Electrical and setup repair at the slow corner
+repair_design
+repair_timing -setup
+
+# Hold repair at both corners. The SRAM inputs need up to 1.05 ns of hold and
+# their estimate before routing is the least certain, so their clock pins get
+# 0.1 ns more hold uncertainty than the registers while hold is repaired.
+set sram_clock_pins [lmap {iterm old_net} $sram_clocks {get_pins "[[$iterm getInst] getName]/A_CLK"}]
+set_clock_uncertainty -hold 0.14 $sram_clock_pins
+repair_timing -hold -hold_margin 0.02
+set_clock_uncertainty -hold 0.04 $sram_clock_pins
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Hold cells against the cell area
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set master [$inst getMaster]
+  set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  incr hold_count
+}
+puts [format "hold: %d cells, %.0f um2" $hold_count $hold_area]
+report_design_area
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_checks -path_delay min -corner slow -group_path_count 3 -format end
+report_checks -path_delay min -corner fast -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -corner slow
+report_checks -path_delay min -corner fast
 
 save_stage cts

@@ -86,15 +86,20 @@ proc place_row {west east y orient} {
 
 set delay_height [[[sram {u_delay_line.g_channel[0].}] getMaster] getHeight]
 set small_height [[[sram u_cov_store.] getMaster] getHeight]
-set delay_channel [expr {60 * $dbu}]
-set vector_channel [expr {40 * $dbu}]
+# The channel under the north vector row carries the pin wires of both vector
+# SRAMs to the gap; at 40 um it overflowed by 16 tracks a gcell, so it gets 100.
+# The north delay channels get 80 for their escape wires, the south ones keep
+# 60, which routed, since the centre band is the fullest part of the core.
+set north_channel [expr {80 * $dbu}]
+set south_channel [expr {60 * $dbu}]
+set vector_channel [expr {100 * $dbu}]
 
 # North block, pins facing south
 set y [expr {$core_ury - $delay_height}]
 place_row [sram {u_delay_line.g_channel[0].}] [sram {u_delay_line.g_channel[1].}] $y R0
-set y [expr {$y - $delay_channel - $delay_height}]
+set y [expr {$y - $north_channel - $delay_height}]
 place_row [sram {u_delay_line.g_channel[2].}] [sram {u_delay_line.g_channel[3].}] $y R0
-set y [expr {$y - $delay_channel - $small_height}]
+set y [expr {$y - $north_channel - $small_height}]
 place_row [sram {u_vector_queue.g_quarter[0].}] [sram {u_vector_queue.g_quarter[1].}] $y R0
 set y [expr {$y - $vector_channel - $small_height}]
 place_row [sram u_descriptor.] [sram u_cov_store.] $y R0
@@ -103,9 +108,9 @@ set north_bottom $y
 # South block, mirrored so pins face north
 set y $core_lly
 place_row [sram {u_delay_line.g_channel[4].}] [sram {u_delay_line.g_channel[5].}] $y MX
-set y [expr {$y + $delay_height + $delay_channel}]
+set y [expr {$y + $delay_height + $south_channel}]
 place_row [sram {u_delay_line.g_channel[6].}] [sram {u_delay_line.g_channel[7].}] $y MX
-set y [expr {$y + $delay_height + $delay_channel}]
+set y [expr {$y + $delay_height + $south_channel}]
 place_row [sram {u_vector_queue.g_quarter[2].}] [sram {u_vector_queue.g_quarter[3].}] $y MX
 set south_top [expr {$y + $small_height}]
 
@@ -129,12 +134,31 @@ set edges [lsort -integer [array names row_edges]]
 set tops [lsort -integer -unique [concat {*}[lmap edge $edges {set row_edges($edge)}]]]
 foreach top $tops {
   foreach bottom $edges {
-    if {$bottom > $top && $bottom - $top <= $delay_channel} {
+    if {$bottom > $top && $bottom - $top <= $vector_channel} {
       foreach {x1 x2} [list $core_llx $gap_west $gap_east $core_urx] {
         set channel [odb::dbBlockage_create $block $x1 $top $x2 $bottom]
         $channel setSoft
       }
     }
+  }
+}
+
+# The rows are flush with the core, so beside each SRAM only the die margin is
+# left for vertical wires. The router squeezed nets from the channels through
+# it and overflowed there; blocking it sends them down the middle gaps.
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] == $core_llx} {
+    set x1 [$die xMin]
+    set x2 [$box xMin]
+  } else {
+    set x1 [$box xMax]
+    set x2 [$die xMax]
+  }
+  foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 [$box yMin] $x2 [$box yMax]
   }
 }
 

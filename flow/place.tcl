@@ -75,7 +75,9 @@ stitch_scan_chains 16
 global_placement -density 0.7 -timing_driven
 estimate_parasitics -placement
 
-# Electrical repair: the 16,000-load scan_en and other long nets get buffer trees
+# A buffer at every switching port, then electrical repair: the 16,000-load
+# scan_en and other long nets get buffer trees
+buffer_ports
 repair_design
 
 # The legalizer takes the pin registers too, to snap them to free sites

@@ -2,9 +2,15 @@
 
 set_thread_count $::env(NUM_THREADS)
 
-read_liberty $::env(CELL_LIB_SLOW)
+# Setup at the slow corner, hold at both
+define_corners slow fast
+read_liberty -corner slow $::env(CELL_LIB_SLOW)
 foreach lib $::env(SRAM_LIBS_SLOW) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+read_liberty -corner fast $::env(CELL_LIB_FAST)
+foreach lib $::env(SRAM_LIBS_FAST) {
+  read_liberty -corner fast $lib
 }
 
 proc load_stage {stage} {

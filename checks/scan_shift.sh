@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# Scan shift through the sixteen chains of a layout netlist
+set -u
+check=scan
+netlist=$(realpath -m "${1:?usage: scan_shift.sh NETLIST.v}")
+source "$(dirname "$0")/common.sh"
+
+[ -f "$netlist" ] || fail "no netlist $netlist"
+out=build/checks/scan
+mkdir -p "$out"
+
+# Every scan flop of the netlist must be found on some chain
+flops=$(grep -c -E '^ *sg13g2_sdf[a-z]*_[0-9]+ ' "$netlist")
+[ "$flops" -gt 0 ] || fail "no scan flops in $netlist"
+
+# Cell models without their timing, so the shift is zero-delay
+{
+  echo "-nospecify"
+  echo "+define+FUNCTIONAL"
+  printf '%s\n' "${kit_models[@]}" "$netlist" checks/scan_shift_tb.sv
+} > "$out/files.f"
+simulate "$out/files.f" scan_shift_tb "$out/sim.log" "+flops=$flops"
