@@ -436,6 +436,14 @@ core is 6.20 mm2, 2,106 by 2,948 um.
    * - centre band
      - ingress and detector in the west, lanes around the middle, solver, egress queue and egress registers in the east
 
+The channels are 80 um under the north delay rows, 100 um under the north
+vector row and 60 um under the south rows. The plan's 60 and 40 um left the
+channel under the north vector row 16 tracks a gcell short at global route,
+since it carries the pin wires of both north vector SRAMs to the middle gap.
+The die margins beside the SRAM rows are blocked on Metal1 to Metal4, so
+that wires from the channels turn into the middle gaps and not past the
+SRAMs' ends.
+
 Every SRAM keeps its kit orientation or its mirror, so its Metal4 supply pins
 run north-south and are crossed by the Metal5 straps of the grid. Ingress pins
 sit on the west edge and egress pins on the east edge, both along the centre
