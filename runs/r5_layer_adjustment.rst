@@ -22,10 +22,10 @@ placement. A placement fix there is next: a soft blockage that keeps cells out
 of the band right under the corner. The partial blockage of r3 and r4 is not
 usable for it.
 
-==========================  =========  =========  =========
-Figure                      r2         r5         r6
-==========================  =========  =========  =========
-WNS at global route         +0.23 ns   +0.21 ns   +0.21 ns
-Hold WNS at global route    +0.05 ns   +0.03 ns   +0.04 ns
-Overflow (congestion table) 570        96         78
-==========================  =========  =========  =========
+============================  =========  =========  =========
+Figure                        r2         r5         r6
+============================  =========  =========  =========
+WNS at global route           +0.23 ns   +0.21 ns   +0.21 ns
+Hold WNS at global route      +0.05 ns   +0.03 ns   +0.04 ns
+Overflow (congestion table)   570        96         78
+============================  =========  =========  =========
