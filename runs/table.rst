@@ -33,6 +33,7 @@ r8     2026-12-22  placement            -0.06     -0.66                         
 r8     2026-12-22  clock tree           -0.04     -0.11       +0.05
 r8     2026-12-22  global route         +0.07     0.00        +0.06      43
 r8     2026-12-22  detailed route       +0.14     0.00        +0.03                0      2.61
+r8     2026-12-22  sign-off slack       -0.27     -0.29       +0.03                              2.61
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
 
 Placement figures are before the clock tree, with ideal clocks. The r3 clock
