@@ -3,10 +3,16 @@ include = "signoff/dunkeld_im.limits.toml"
 design = "design.json"
 patience = 4
 
+# A frozen copy of a layout can be judged while the flow moves on:
+# signoff run ... -D layout=build/frozen
+[vars]
+layout = "build/flow/final"
+netlist = "build/flow/synth"
+
 [files]
-synth = "build/flow/synth/dunkeld_im.v"
-def = "build/flow/final/dunkeld_im.def"
-gds = "build/flow/final/dunkeld_im.gds"
+synth = "$netlist/dunkeld_im.v"
+def = "$layout/dunkeld_im.def"
+gds = "$layout/dunkeld_im.gds"
 
 [[mode]]
 name = "func"
