@@ -125,7 +125,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2
 estimate_parasitics -placement
 
 # Electrical and setup repair at the slow corner
-repair_design
+repair_design -case_ports
 repair_timing -setup
 
 # Hold repair at both corners. The SRAM inputs need up to 1.05 ns of hold and

@@ -71,14 +71,22 @@ global_placement -density 0.7 -skip_io
 # Chains by location
 stitch_scan_chains 16
 
+# Registers without a reset have RESET_B tied high. One tie cell served 14,244
+# of them on r8, and the repairs then strung slow buffer chains across the
+# die that sign-off found over the slew limit. Each load gets its own tie.
+repair_tie_fanout -separation 1
+
 # Placement with the chains, timing-driven
 global_placement -density 0.7 -timing_driven
 estimate_parasitics -placement
 
-# A buffer at every switching port, then electrical repair: the 16,000-load
-# scan_en and other long nets get buffer trees
+# A buffer at every switching port, then electrical repair. Later repairs
+# took the buffer of scan_in[15] out again on r8, so port buffers are kept.
+# The functional constraints hold scan_en by case analysis, and its 17,800
+# loads get a buffer tree only with -case_ports.
+set_opt_config -keep_port_buffers 1
 buffer_ports
-repair_design
+repair_design -case_ports
 
 # The legalizer takes the pin registers too, to snap them to free sites
 foreach inst $pin_registers {

@@ -16,6 +16,8 @@ foreach lib $::env(SRAM_LIBS_FAST) {
 proc load_stage {stage} {
   read_db $::env(FLOW_DIR)/$stage.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # Estimates then follow the extraction rules that sign-off reads
+  set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
 proc save_stage {stage} {
