@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 load_stage place
-read_sdc constraints/func.sdc
+read_constraints
 source flow/routing.tcl
 
 # Clock wires estimated on Metal5, where the trunk runs
@@ -19,13 +19,17 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# Leaves of at most 8 sinks for the kit's fanout limit
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Leaves of at most 8 sinks for the kit's fanout limit. Clusters of up to
+# 120 um fill the leaves, and a slew aim of 200 ps at the slow corner lets
+# the trunk run longer stages, which takes the tree from 15 levels to 9.
+# That aim comes to under 100 ps at the typical corner, within the clock
+# slew limit.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 120 \
+  -max_slew 0.2 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -50,56 +54,115 @@ set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 puts [format "clock: %d register clock pins, latency min %.3f mean %.3f max %.3f ns" \
   [llength $latencies] [tcl::mathfunc::min {*}$latencies] $mean [tcl::mathfunc::max {*}$latencies]]
 
-# Taps: tree buffers that drive only other tree buffers and have room for one more load
+# Taps: buffers of the ungated tree with room for one more load. Only
+# buffers are followed down from the clock port, so no SRAM is ever hung
+# behind a clock gate.
 set taps {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
-  set inner 1
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && ![string match clkbuf* [[$load getInst] getName]]} {
-      set inner 0
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} continue
+      lappend next $output
+      set loads [llength [$output getITerms]]
+      set registers 0
+      foreach pin [$output getITerms] {
+        if {[$pin isInputSignal] && ![string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+          incr registers
+        }
+      }
+      if {$loads <= 8 && $registers == 0} {
+        lappend taps $inst
+      }
     }
   }
-  if {!$inner} continue
-  set time [arrival [get_pins [$inst getName]/X]]
-  if {$time ne ""} {
-    lappend taps [list $inst $time]
-  }
+  set nets $next
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the tap
-# whose arrival plus the way to the SRAM comes nearest the target.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from a tap
+# within reach. A tap that is far away loads its other branches with a long
+# wire and makes them late, so reach is limited and each choice is timed.
 set dbu [$block getDbUnitsPerMicron]
-set target [expr {$mean - 0.5 - 0.15}]
+set reach [expr {900 * $dbu}]
 set count 0
 foreach {iterm old_net} $sram_clocks {
-  set inst [$iterm getInst]
+  set sram [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_score 1e9
-  foreach tap $taps {
-    lassign $tap buffer time
-    lassign [[$buffer findITerm X] getAvgXY] found tx ty
-    set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu) / 1000.0}]
-    set score [expr {abs($time + 0.3 * $distance - $target)}]
-    if {$score < $best_score} {
-      set best_score $score
-      set best $buffer
+
+  # The target is 0.5 ns ahead of the SRAM's own pin registers. Against the
+  # mean of all registers, delay SRAM 0 on r13 came 0.07 ns after its read
+  # registers, whose branch is early.
+  set local {}
+  foreach pin_iterm [$sram getITerms] {
+    if {[$pin_iterm getSigType] ne "SIGNAL" || [$pin_iterm getNet] eq "NULL"} continue
+    foreach other [[$pin_iterm getNet] getITerms] {
+      set register [$other getInst]
+      if {![string match sg13g2_sdfrbp* [[$register getMaster] getName]]} continue
+      set time [arrival [get_pins "[$register getName]/CLK"]]
+      if {$time ne ""} {
+        dict set local [$register getName] $time
+      }
     }
   }
+  set local_mean [expr {[dict size $local] ? [tcl::mathop::+ {*}[dict values $local]] / [dict size $local] : $mean}]
+  set target [expr {$local_mean - 0.5}]
+  dict set sram_targets [$sram getName] $local_mean
+  set box [$sram getBBox]
+  set side [expr {$y > [$box yCenter] ? 1 : -1}]
+
   set name "sram_clock_buffer_$count"
   incr count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-  $buffer setLocation [expr {$x - 2 * $dbu}] [expr {$y - 6 * $dbu}]
+  $buffer setLocation [expr {$x - 2 * $dbu}] [expr {$y + $side * 6 * $dbu}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm X] getNet]
   [$buffer findITerm X] connect $net
   $iterm connect $net
+  set pin [get_pins "[$sram getName]/A_CLK"]
+
+  # Taps nearest the target first, by a rough guess of 0.25 ns for the
+  # buffer and 0.3 ns/mm for the wire
+  set candidates {}
+  foreach tap $taps {
+    lassign [[$tap findITerm X] getAvgXY] found tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$distance > $reach} continue
+    # Two SRAMs on one tap gave it 9 loads on r12, over the fanout limit
+    if {[llength [[[$tap findITerm X] getNet] getITerms]] > 8} continue
+    set time [arrival [get_pins [$tap getName]/X]]
+    if {$time eq ""} continue
+    lappend candidates [list $tap [expr {abs($time + 0.25 + 0.3e-3 * $distance / $dbu - $target)}]]
+  }
+  set candidates [lrange [lsort -real -index 1 $candidates] 0 9]
+
+  # Timed choice: the SRAM's arrival against the target, and the delay that
+  # the extra load costs the tap's own branches
+  set best ""
+  set best_score 1e9
+  foreach candidate $candidates {
+    set tap [lindex $candidate 0]
+    set tap_net [[$tap findITerm X] getNet]
+    set before [arrival [get_pins [$tap getName]/X]]
+    [$buffer findITerm A] connect $tap_net
+    estimate_parasitics -placement
+    set time [arrival $pin]
+    set after [arrival [get_pins [$tap getName]/X]]
+    [$buffer findITerm A] disconnect
+    set score [expr {abs($time - $target) + 4.0 * ($after - $before)}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best $tap
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tap within reach of [$sram getName]"
+  }
+  [$buffer findITerm A] connect [[$best findITerm X] getNet]
 }
 detailed_placement
 check_placement
@@ -109,8 +172,8 @@ estimate_parasitics -placement
 foreach {iterm old_net} $sram_clocks {
   set pin [get_pins "[[$iterm getInst] getName]/A_CLK"]
   set time [arrival $pin]
-  puts [format "clock: %s arrives %.3f ns, %.3f ns before the register mean" \
-    [get_full_name $pin] $time [expr {$mean - $time}]]
+  puts [format "clock: %s arrives %.3f ns, %.3f ns before its pin registers" \
+    [get_full_name $pin] $time [expr {[dict get $sram_targets [[$iterm getInst] getName]] - $time}]]
 }
 report_clock_skew
 report_worst_slack -max
@@ -118,15 +181,17 @@ report_worst_slack -min
 report_tns
 
 # Port budgets again, now from the mean arrival with the SRAMs on the tree
-read_sdc constraints/func.sdc
+read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn* sg13g2_einvn*
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
 estimate_parasitics -placement
 
-# Electrical and setup repair at the slow corner
+# Electrical and setup repair at the slow corner. Sign-off read r10's worst
+# path 0.19 ns slower than the flow's nominal extraction, so every stage
+# keeps some setup in hand.
 repair_design -case_ports
-repair_timing -setup
+repair_timing -setup -setup_margin 0.2
 
 # Hold repair at both corners. The SRAM inputs need up to 1.05 ns of hold and
 # their estimate before routing is the least certain, so their clock pins get
