@@ -143,6 +143,23 @@ foreach top $tops {
   }
 }
 
+# Mouth of the north gap. Wires between the north channels and the band leave
+# the gap here, and many turn at once under the descriptor or covariance SRAM,
+# across the grid's via columns beside each corner, which take most tracks on
+# Metal2 to Metal5 at every rail. Cells are kept out of a 150 um square at
+# each corner (two strap pitches) and out of the band's top 25 um under the
+# mouth, so that those wires find Metal1 and Metal2 free.
+set mouth_depth [expr {25 * $dbu}]
+set corner_size [expr {150 * $dbu}]
+set corner_bottom [expr {$north_bottom - $corner_size}]
+foreach {x1 y1 x2 y2} [list \
+    [expr {$gap_west - $corner_size}] $corner_bottom $gap_west $north_bottom \
+    $gap_west [expr {$north_bottom - $mouth_depth}] $gap_east $north_bottom \
+    $gap_east $corner_bottom [expr {$gap_east + $corner_size}] $north_bottom] {
+  set mouth [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $mouth setSoft
+}
+
 # The rows are flush with the core, so beside each SRAM only the die margin is
 # left for vertical wires. The router squeezed nets from the channels through
 # it and overflowed there; blocking it sends them down the middle gaps.

@@ -3,7 +3,7 @@
 source flow/setup.tcl
 source flow/scan.tcl
 load_stage pdn
-read_sdc constraints/func.sdc
+read_constraints
 source flow/routing.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn* sg13g2_einvn* sg13g2_dl*}
@@ -16,7 +16,7 @@ set core [$block getCoreArea]
 set row_height [expr {round(3.78 * $dbu)}]
 set site_width [expr {round(0.48 * $dbu)}]
 set halo [expr {4 * $dbu + $row_height}]
-set pin_registers {}
+set pin_cells {}
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock]} continue
   set registers {}
@@ -34,9 +34,69 @@ foreach sram [$block getInsts] {
     }
   }
   foreach inst [array names pin_x] {
-    lappend registers [list [expr {[tcl::mathop::+ {*}$pin_x($inst)] / [llength $pin_x($inst)]}] $inst]
+    set register_x($inst) [expr {[tcl::mathop::+ {*}$pin_x($inst)] / [llength $pin_x($inst)]}]
+    lappend registers [list $register_x($inst) $inst]
   }
   array unset pin_x
+
+  # Gates between these registers and the band go with them: the select of a
+  # read word's two halves and the hold mux in front of a register. Placed in
+  # the band, they doubled the wires through the gaps.
+  set gates {}
+  foreach entry $registers {
+    lassign $entry x register
+    set q [[$register findITerm Q] getNet]
+    if {$q eq "NULL"} continue
+
+    # Half select: a gate fed by two or more registers of this SRAM
+    foreach load [$q getITerms] {
+      set gate [$load getInst]
+      if {![$load isInputSignal] || [dict exists $gates $gate]} continue
+      if {[[$gate getMaster] isBlock] || [[$gate getMaster] isSequential]} continue
+      set sources {}
+      foreach input [$gate getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        foreach source [[$input getNet] getITerms] {
+          if {[$source isOutputSignal] && [info exists register_x([$source getInst])]} {
+            lappend sources $register_x([$source getInst])
+          }
+        }
+      }
+      if {[llength $sources] >= 2} {
+        dict set gates $gate [expr {[tcl::mathop::+ {*}$sources] / [llength $sources]}]
+      }
+    }
+
+    # Hold mux: the single-load gate in front of D, behind one inverter at
+    # most, that takes Q back
+    set chain {}
+    set net [[$register findITerm D] getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength $chain] < 2} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isSequential] || [dict exists $gates $driver]} break
+      lappend chain $driver
+      if {[lsearch -exact [lmap iterm [$driver getITerms] {$iterm getNet}] $q] >= 0} {
+        foreach gate $chain {
+          dict set gates $gate $x
+        }
+        break
+      }
+      if {![string match sg13g2_inv_* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  array unset register_x
+  set cells $registers
+  dict for {gate x} $gates {
+    if {[$gate getPlacementStatus] ne "FIRM"} {
+      lappend cells [list $x $gate]
+    }
+  }
 
   set box [$sram getBBox]
   set step [expr {[$sram getOrient] eq "MX" ? $row_height : -$row_height}]
@@ -46,7 +106,7 @@ foreach sram [$block getInsts] {
     set row [expr {[$core yMin] + (([$box yMax] + $halo - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
   }
   set cursor [$box xMin]
-  foreach entry [lsort -real -index 0 $registers] {
+  foreach entry [lsort -real -index 0 $cells] {
     lassign $entry x inst
     set width [[$inst getMaster] getWidth]
     set want [expr {(round($x - $width / 2.0) - [$core xMin]) / $site_width * $site_width + [$core xMin]}]
@@ -60,10 +120,10 @@ foreach sram [$block getInsts] {
     $inst setLocation $left $row
     $inst setPlacementStatus FIRM
     set cursor [expr {$left + $width}]
-    lappend pin_registers $inst
+    lappend pin_cells $inst
   }
 }
-puts "place: [llength $pin_registers] pin registers placed at their SRAMs"
+puts "place: [llength $pin_cells] pin registers and their gates placed at their SRAMs"
 
 # First placement, for the chain order
 global_placement -density 0.7 -skip_io
@@ -89,12 +149,19 @@ buffer_ports
 repair_design -case_ports
 
 # The legalizer takes the pin registers too, to snap them to free sites
-foreach inst $pin_registers {
+foreach inst $pin_cells {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
 optimize_mirroring
 check_placement
+
+# Pin cells are fixed once legal. Left movable, the legalizer after the clock
+# tree pushed half of the north pin registers out of their channels into the
+# gap and the band below it, and 7,000 other cells with them.
+foreach inst $pin_cells {
+  $inst setPlacementStatus FIRM
+}
 
 report_design_area
 report_worst_slack -max
