@@ -3,7 +3,7 @@
 source flow/setup.tcl
 load_stage grt
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints
 set_propagated_clock [all_clocks]
 source flow/routing.tcl
 
@@ -40,15 +40,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Repair on extracted wires, routed and extracted again each round. The
 # fillers go first, so that new cells find room; they return afterwards.
 # Sign-off extracts the slow corner at maximum RC, about 11% over the
-# nominal rules used here, so setup keeps 0.25 ns in hand and slew 25% of
-# its limit. The SRAM inputs need up to 1.05 ns of hold, so their clock pins
+# nominal rules used here, and read r10's worst path 0.19 ns slower, so setup
+# keeps 0.3 ns in hand and slew 25% of its limit. The SRAM inputs need up to 1.05 ns of hold, so their clock pins
 # get 0.1 ns more hold uncertainty than the registers while hold is repaired.
 remove_fillers
+# Repair starts only at a broken limit, and sign-off read four pins of r14 at
+# 1.21 ns that were under 1.2 ns here, so the routed repair works to 1.0 ns.
+set_max_transition 1.0 [current_design]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn* sg13g2_einvn*
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
 set sram_clock_pins [get_pins -hierarchical */A_CLK]
 set_clock_uncertainty -hold 0.14 $sram_clock_pins
-repair_routed_timing -setup_margin 0.25 -hold_margin 0.02 \
+repair_routed_timing -setup_margin 0.3 -hold_margin 0.02 \
   -extract_args [list -ext_model_file $rules] \
   -design_args {-slew_margin 25 -cap_margin 10 -case_ports} \
   -route_args [list -output_drc $::env(FLOW_DIR)/route_drc.rpt]
