@@ -65,19 +65,19 @@ $(SYNTH_DIR)/units/synth.log: $(SYNTH_DIR)/synth.sum
 LAYOUT_SETTINGS := $(PNR_CMD)
 
 $(BUILD)/floorplan.sum: $(NETLIST) FORCE
-	$(call content_sum,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(LAYOUT_SETTINGS))
+	$(call content_sum,$(NETLIST) flow/setup.tcl tools/layout.tcl flow/floorplan.tcl flow/scan.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(LAYOUT_SETTINGS))
 $(BUILD)/pins.sum: $(BUILD)/floorplan.odb FORCE
-	$(call content_sum,$(BUILD)/floorplan.odb flow/setup.tcl flow/pins.tcl,$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/floorplan.odb flow/setup.tcl tools/layout.tcl flow/pins.tcl,$(LAYOUT_SETTINGS))
 $(BUILD)/pdn.sum: $(BUILD)/pins.odb FORCE
-	$(call content_sum,$(BUILD)/pins.odb flow/setup.tcl flow/pdn.tcl,$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/pins.odb flow/setup.tcl tools/layout.tcl flow/pdn.tcl,$(LAYOUT_SETTINGS))
 $(BUILD)/place.sum: $(BUILD)/pdn.odb FORCE
-	$(call content_sum,$(BUILD)/pdn.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/pdn.odb flow/setup.tcl tools/layout.tcl flow/place.tcl flow/scan.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
 $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
-	$(call content_sum,$(BUILD)/place.odb flow/setup.tcl flow/cts.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/place.odb flow/setup.tcl tools/layout.tcl flow/cts.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
 $(BUILD)/grt.sum: $(BUILD)/cts.odb FORCE
-	$(call content_sum,$(BUILD)/cts.odb flow/setup.tcl flow/grt.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/cts.odb flow/setup.tcl tools/layout.tcl flow/grt.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
 $(BUILD)/route.sum: $(BUILD)/grt.odb FORCE
-	$(call content_sum,$(BUILD)/grt.odb flow/setup.tcl flow/route.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/grt.odb flow/setup.tcl tools/layout.tcl flow/route.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
 
 # A stage's checkpoint follows only the content sum of its inputs
 $(BUILD)/%.odb: $(BUILD)/%.sum
@@ -108,7 +108,7 @@ FIGURES := doc/figures
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
 
 $(BUILD)/final.sum: $(BUILD)/route.odb FORCE
-	$(call content_sum,$(BUILD)/route.odb flow/setup.tcl flow/final.tcl flow/gds_merge.py flow/picture.tcl $(KIT_GDS),$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/route.odb flow/setup.tcl tools/layout.tcl flow/final.tcl flow/gds_merge.py flow/picture.tcl $(KIT_GDS),$(LAYOUT_SETTINGS))
 
 $(FINAL_DIR)/$(TOP).gds: $(BUILD)/final.sum
 	$(PNR_CMD) -log $(BUILD)/final.log flow/final.tcl > /dev/null || (tail -30 $(BUILD)/final.log; exit 1)

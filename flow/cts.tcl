@@ -190,7 +190,7 @@ estimate_parasitics -placement
 # Electrical and setup repair at the slow corner. Sign-off read r10's worst
 # path 0.19 ns slower than the flow's nominal extraction, so every stage
 # keeps some setup in hand.
-repair_design -case_ports
+repair_electrical
 repair_timing -setup -setup_margin 0.2
 
 # Hold repair at both corners. The SRAM inputs need up to 1.05 ns of hold and

@@ -25,7 +25,7 @@ report_worst_slack -min
 global_route -start_incremental
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn* sg13g2_einvn*
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
-repair_design -case_ports
+repair_electrical
 repair_timing -setup -setup_margin 0.25
 set sram_clock_pins [get_pins -hierarchical */A_CLK]
 set_clock_uncertainty -hold 0.14 $sram_clock_pins

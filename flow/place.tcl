@@ -143,10 +143,10 @@ estimate_parasitics -placement
 # A buffer at every switching port, then electrical repair. Later repairs
 # took the buffer of scan_in[15] out again on r8, so port buffers are kept.
 # The functional constraints hold scan_en by case analysis, and its 17,800
-# loads get a buffer tree only with -case_ports.
-set_opt_config -keep_port_buffers 1
+# loads get a buffer tree only if repair takes such ports too.
+keep_port_buffers
 buffer_ports
-repair_design -case_ports
+repair_electrical
 
 # The legalizer takes the pin registers too, to snap them to free sites
 foreach inst $pin_cells {

@@ -27,10 +27,9 @@ if {$antennas > 0} {
   check_antennas
 }
 
-# Timing on the extracted wires. Extraction reaches the timer only through
-# -for_timing (or a SPEF read back); without it, r8's repair here saw no wire
-# at all, and sign-off then found 194 reset-net pins over the slew limit.
-extract_parasitics -for_timing -ext_model_file $rules
+# Timing on the extracted wires. Plain extraction does not reach the timer,
+# and r8's repair here saw no wire at all.
+extract_for_timing $rules
 puts "route: before repair on extracted wires"
 report_worst_slack -max
 report_worst_slack -min
@@ -41,8 +40,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # fillers go first, so that new cells find room; they return afterwards.
 # Sign-off extracts the slow corner at maximum RC, about 11% over the
 # nominal rules used here, and read r10's worst path 0.19 ns slower, so setup
-# keeps 0.3 ns in hand and slew 25% of its limit. The SRAM inputs need up to 1.05 ns of hold, so their clock pins
-# get 0.1 ns more hold uncertainty than the registers while hold is repaired.
+# keeps 0.3 ns in hand and slew 25% of its limit. The SRAM inputs need up to
+# 1.05 ns of hold, so their clock pins get 0.1 ns more hold uncertainty than
+# the registers while hold is repaired.
 remove_fillers
 # Repair starts only at a broken limit, and sign-off read four pins of r14 at
 # 1.21 ns that were under 1.2 ns here, so the routed repair works to 1.0 ns.
@@ -51,10 +51,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
 set sram_clock_pins [get_pins -hierarchical */A_CLK]
 set_clock_uncertainty -hold 0.14 $sram_clock_pins
-repair_routed_timing -setup_margin 0.3 -hold_margin 0.02 \
-  -extract_args [list -ext_model_file $rules] \
-  -design_args {-slew_margin 25 -cap_margin 10 -case_ports} \
-  -route_args [list -output_drc $::env(FLOW_DIR)/route_drc.rpt]
+repair_on_extraction $rules 0.3 0.02 25 $::env(FLOW_DIR)/route_drc.rpt
 set_clock_uncertainty -hold 0.04 $sram_clock_pins
 
 filler_placement $fillers
@@ -67,7 +64,7 @@ save_stage route
 
 # Timing on extracted wires. The database is written first, because
 # extraction drops the router's patches.
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,6 +1,7 @@
 # Libraries, parasitics and threads for every stage
 
 set_thread_count $::env(NUM_THREADS)
+source tools/layout.tcl
 
 # Setup at the slow corner, hold at both
 define_corners slow fast
@@ -17,7 +18,7 @@ proc load_stage {stage} {
   read_db $::env(FLOW_DIR)/$stage.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   # Estimates then follow the extraction rules that sign-off reads
-  set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
+  estimate_like_extraction $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
 proc save_stage {stage} {
