@@ -406,7 +406,7 @@ Clock, hold and insertion budgets
 The tree enters at the middle of the south edge, and the farthest sinks are
 the pin registers under the north delay SRAMs, about 2.9 mm away along the
 gaps. Insertion is budgeted at 3.0 ns, which the chip balances every block
-to. The SRAMs' clock pins are scheduled 0.5 ns before the registers, because
+to. Each SRAM's clock pin is scheduled 0.5 ns before its own pin registers, because
 their hold on ``A_DIN`` and ``A_BM`` is up to 1.05 ns at the slow corner and
 their clock-to-output of 6.6 ns leaves little of the cycle for the read
 register. Hold buffers are limited to 2% of the cell area, so a hold delay
@@ -430,7 +430,7 @@ core is 6.20 mm2, 2,106 by 2,948 um.
    * - south block
      - delay lines 4 and 5 at the south edge, then 6 and 7, then vector SRAMs 2 and 3, all mirrored (MX) with their pins facing north
    * - channels
-     - under each SRAM row, holding that row's pin registers under a soft blockage
+     - under each SRAM row, holding that row's pin registers, the half selects and hold muxes in front of them, under a soft blockage
    * - middle gaps
      - between the two SRAMs of each row, for escape wires and, in the south, the pins ``clk``, ``rst_n`` and scan
    * - centre band
@@ -443,6 +443,9 @@ since it carries the pin wires of both north vector SRAMs to the middle gap.
 The die margins beside the SRAM rows are blocked on Metal1 to Metal4, so
 that wires from the channels turn into the middle gaps and not past the
 SRAMs' ends.
+Cells are also kept out of a 150 um square at each corner of the north gap's
+mouth and out of the centre band's top 25 um under the mouth, because the
+wires that turn there cross the grid's via columns.
 
 Every SRAM keeps its kit orientation or its mirror, so its Metal4 supply pins
 run north-south and are crossed by the Metal5 straps of the grid. Ingress pins

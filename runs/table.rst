@@ -3,8 +3,8 @@ Runs
 
 Every run of the layout flow at full size (146,000 cells after synthesis, 14
 SRAMs), with the flow changes of each record. r0 to r7 ran on the netlist of
-commit 8ea47fc, r8 on that of commit 86de25c. Setup figures
-are at the slow corner, hold figures the worst of both corners (r0 loaded the
+commit 8ea47fc, r8 to r15 on that of commit 86de25c (RTL of a714145).
+Setup figures are at the slow corner, hold figures the worst of both corners (r0 loaded the
 slow corner alone). Overflow is the total of the router's final congestion
 table, in gcell edges. Cell area excludes the SRAMs (1.50 mm2).
 
@@ -38,7 +38,28 @@ r8     2026-12-22  sign-off slack       -0.27     -0.29       +0.03             
 
 Placement figures are before the clock tree, with ideal clocks. The r3 clock
 tree figures are from before its repair, which was stopped. Detailed route
-figures are the flow's own, on wires extracted with the nominal rules. The
+figures are the flow's own, on wires extracted with the nominal rules; up to
+r8 the flow's timer read no wire after routing (run record r10), so those
+r9     2026-12-23  detailed route       -0.02     -0.02       +0.09                0
+r10    2026-12-23  placement            -0.05     -0.05                                   2.56
+r10    2026-12-23  global route                                          61
+r10    2026-12-23  detailed route       +0.17     0.00        +0.09                0      2.59
+r10    2026-12-23  sign-off slack       -0.02     -0.02       +0.07                       2.59
+r11    2026-12-23  global route, stop   -4.54                 +0.08      132
+r12    2026-12-23  clock tree           +0.24     0.00        +0.04
+r12    2026-12-23  global route         +0.35     0.00        +0.07      177
+r12    2026-12-23  detailed route       +0.35     0.00        +0.07                0
+r12    2026-12-23  sign-off slack       +0.10     0.00        +0.006
+r13    2026-12-23  placement            -0.59     -0.85                                   2.56
+r13    2026-12-23  global route                                          161
+r13    2026-12-23  detailed route       +0.12     0.00        +0.08                0
+r14    2026-12-23  clock tree           +0.12     0.00        +0.03                       2.63
+r14    2026-12-23  global route         -0.12     -0.12       +0.09      170
+r14    2026-12-23  detailed route       +0.23     0.00        +0.08                0
+r14    2026-12-23  sign-off slack       +0.08     0.00        +0.05
+r15    2026-12-23  detailed route       +0.23     0.00        +0.08                0      2.64
+rows are on pin loads alone. r9 reran only the route stage of r8, and r15 only
+that of r14. The
 sign-off row is the sign-off's slack check alone (all modes and corners,
 maximum RC at the slow corner). DRC is the router's count of violations.
 
