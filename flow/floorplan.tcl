@@ -179,6 +179,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The router keeps Metal1 0.2 um from an SRAM, which its obstruction allows,
+# but the SRAM's own Metal1 is wide at its edge and needs 0.22 um (rule M1.e,
+# three markers on r15). A 1 um band of Metal1 blockage rings each SRAM.
+set band [expr {1 * $dbu}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  set metal1 [[ord::get_db_tech] findLayer Metal1]
+  foreach {a b c d} [list \
+      [expr {$x1 - $band}] [expr {$y1 - $band}] [expr {$x2 + $band}] $y1 \
+      [expr {$x1 - $band}] $y2 [expr {$x2 + $band}] [expr {$y2 + $band}] \
+      [expr {$x1 - $band}] $y1 $x1 $y2 \
+      $x2 $y1 [expr {$x2 + $band}] $y2] {
+    set a [expr {max($a, [$die xMin])}]
+    set c [expr {min($c, [$die xMax])}]
+    odb::dbObstruction_create $block $metal1 $a $b $c $d
+  }
+}
+
 # Scan flops replace every flop before any placement
 swap_scan_flops
 
