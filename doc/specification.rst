@@ -403,6 +403,9 @@ reads takes the SRAM port for 32 cycles, which gives 388 cycles against the
 Clock, hold and insertion budgets
 ---------------------------------
 
+The block is one flat level, with no hardened partition, so it is timed flat
+from end to end and no timing view of a lower level is needed.
+
 The tree enters at the middle of the south edge, and the farthest sinks are
 the pin registers under the north delay SRAMs, about 2.9 mm away along the
 gaps. Insertion is budgeted at 3.0 ns, which the chip balances every block

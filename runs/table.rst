@@ -58,8 +58,13 @@ r14    2026-12-23  global route         -0.12     -0.12       +0.09      170
 r14    2026-12-23  detailed route       +0.23     0.00        +0.08                0
 r14    2026-12-23  sign-off slack       +0.08     0.00        +0.05
 r15    2026-12-23  detailed route       +0.23     0.00        +0.08                0      2.64
+r15    2026-12-23  sign-off, whole      +0.07     0.00        +0.05                3      2.64
+r16    2026-12-23  global route                                          188
+r16    2026-12-23  detailed route       +0.32     0.00        +0.08                0
+r16    2026-12-23  sign-off, whole      +0.07     0.00        +0.04                0      2.64
 rows are on pin loads alone. r9 reran only the route stage of r8, and r15 only
 that of r14. The
-sign-off row is the sign-off's slack check alone (all modes and corners,
-maximum RC at the slow corner). DRC is the router's count of violations.
+sign-off slack rows are the sign-off's slack check alone, and the whole rows
+whole sign-off runs (all modes and corners, maximum RC at the slow corner). DRC is the router's count of violations, and
+on the whole sign-off rows the kit's deck's markers.
 
