@@ -463,6 +463,17 @@ run north-south as the block's supply pins. Over each SRAM the Metal5 straps
 cross its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. Signals stay on
 Metal1 to Metal5, and TopMetal2 is left to the chip.
 
+The TopMetal1 pairs (VSS and VDD, 2.2 um wide, 4.2 um apart) repeat every
+75.6 um, the first at 67.5 um from the core's west edge, which puts every
+pair at least 34 um from the edges of the middle gaps. The rails reach
+TopMetal1 through stacks of two cuts a level at each crossing. Each stack
+takes a track on every layer at every rail, so in the channels and gaps,
+where the wires between the SRAMs and the band run, stacks stand only on
+every second pair, on none within 100 um of a gap's edge inside the gaps
+and on none within 350 um of it in the channels. A rail there is fed from
+both ends of a span of at most 605 um. At the channels' current of about
+0.09 uA for each micron of row that costs about 1 mV.
+
 Cell count
 ==========
 
