@@ -9,9 +9,12 @@ source flow/routing.tcl
 
 # Lower layers keep more room for pin access than the upper ones, which
 # shortens detailed routing. Shares above these left the band under the north
-# gap's west corner short of tracks. The placer keeps the flat share
-# throughout.
-set_global_routing_layer_adjustment Metal2 0.45
+# gap's west corner short of tracks. With the grid's stacks out of the mouths
+# (r19), what overflowed was Metal2 by one track in the row of gcells under
+# the descriptor and covariance SRAMs at the gap's edges, where few cells
+# need pin access, so Metal2 keeps 0.4 instead of 0.45. The placer keeps the
+# flat share throughout.
+set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
