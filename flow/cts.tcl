@@ -86,9 +86,37 @@ while {[llength $nets] > 0} {
 # Each SRAM gets a buffer of its own beside its clock pin, fed from a tap
 # within reach. A tap that is far away loads its other branches with a long
 # wire and makes them late, so reach is limited and each choice is timed.
+# Taps up to twice as far are fed through a repeater halfway along the
+# route, which first climbs or falls at the tap's x, so that the far north
+# SRAMs can reach branches early enough for their lead: within 900 um only,
+# two of them came 0.12 to 0.15 ns ahead of their pin registers on r16.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {900 * $dbu}]
+set far_reach [expr {1800 * $dbu}]
+set sram_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+proc inside_sram {x y} {
+  foreach box $::sram_boxes {
+    if {$x > [$box xMin] - 10000 && $x < [$box xMax] + 10000 && $y > [$box yMin] - 10000 && $y < [$box yMax] + 10000} {
+      return 1
+    }
+  }
+  return 0
+}
+# Halfway along the route from the tap at (tx, ty) to (x, y), vertical first
+proc halfway {tx ty x y} {
+  set vertical [expr {abs($y - $ty)}]
+  set half [expr {($vertical + abs($x - $tx)) / 2}]
+  if {$half <= $vertical} {
+    return [list $tx [expr {$ty + ($y > $ty ? $half : -$half)}]]
+  }
+  set rest [expr {$half - $vertical}]
+  return [list [expr {$tx + ($x > $tx ? $rest : -$rest)}] $y]
+}
 set count 0
+set repeaters 0
 foreach {iterm old_net} $sram_clocks {
   set sram [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
@@ -125,18 +153,24 @@ foreach {iterm old_net} $sram_clocks {
   $iterm connect $net
   set pin [get_pins "[$sram getName]/A_CLK"]
 
-  # Taps nearest the target first, by a rough guess of 0.25 ns for the
+  # Taps nearest the target first, by a rough guess of 0.25 ns for each
   # buffer and 0.3 ns/mm for the wire
   set candidates {}
   foreach tap $taps {
     lassign [[$tap findITerm X] getAvgXY] found tx ty
     set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-    if {$distance > $reach} continue
+    if {$distance > $far_reach} continue
+    set middle {}
+    if {$distance > $reach} {
+      set middle [halfway $tx $ty $x $y]
+      if {[inside_sram {*}$middle]} continue
+    }
     # Two SRAMs on one tap gave it 9 loads on r12, over the fanout limit
     if {[llength [[[$tap findITerm X] getNet] getITerms]] > 8} continue
     set time [arrival [get_pins [$tap getName]/X]]
     if {$time eq ""} continue
-    lappend candidates [list $tap [expr {abs($time + 0.25 + 0.3e-3 * $distance / $dbu - $target)}]]
+    set guess [expr {$time + 0.25 * (1 + ($middle ne "")) + 0.3e-3 * $distance / $dbu}]
+    lappend candidates [list $tap [expr {abs($guess - $target)}] $middle]
   }
   set candidates [lrange [lsort -real -index 1 $candidates] 0 9]
 
@@ -145,25 +179,55 @@ foreach {iterm old_net} $sram_clocks {
   set best ""
   set best_score 1e9
   foreach candidate $candidates {
-    set tap [lindex $candidate 0]
+    lassign $candidate tap guess middle
     set tap_net [[$tap findITerm X] getNet]
     set before [arrival [get_pins [$tap getName]/X]]
-    [$buffer findITerm A] connect $tap_net
+    set repeater ""
+    if {$middle ne ""} {
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "sram_clock_repeater_$repeaters"]
+      $repeater setLocation {*}$middle
+      $repeater setPlacementStatus PLACED
+      set repeater_net [odb::dbNet_create $block "sram_clock_repeater_${repeaters}_net"]
+      $repeater_net setSigType CLOCK
+      [$repeater findITerm X] connect $repeater_net
+      [$repeater findITerm A] connect $tap_net
+      [$buffer findITerm A] connect $repeater_net
+    } else {
+      [$buffer findITerm A] connect $tap_net
+    }
     estimate_parasitics -placement
     set time [arrival $pin]
     set after [arrival [get_pins [$tap getName]/X]]
     [$buffer findITerm A] disconnect
+    if {$repeater ne ""} {
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $repeater_net
+    }
     set score [expr {abs($time - $target) + 4.0 * ($after - $before)}]
     if {$score < $best_score} {
       set best_score $score
-      set best $tap
+      set best [list $tap $middle]
     }
   }
   if {$best eq ""} {
     error "cts: no tap within reach of [$sram getName]"
   }
-  [$buffer findITerm A] connect [[$best findITerm X] getNet]
+  lassign $best tap middle
+  set tap_net [[$tap findITerm X] getNet]
+  if {$middle ne ""} {
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "sram_clock_repeater_$repeaters"]
+    $repeater setLocation {*}$middle
+    $repeater setPlacementStatus PLACED
+    set repeater_net [odb::dbNet_create $block "sram_clock_repeater_${repeaters}_net"]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm X] connect $repeater_net
+    [$repeater findITerm A] connect $tap_net
+    set tap_net $repeater_net
+    incr repeaters
+  }
+  [$buffer findITerm A] connect $tap_net
 }
+puts "clock: $repeaters SRAM clock repeaters"
 detailed_placement
 check_placement
 estimate_parasitics -placement
