@@ -3,43 +3,38 @@ Runs
 
 Every run of the layout flow at full size (146,000 cells after synthesis, 14
 SRAMs), with the flow changes of each record. r0 to r7 ran on the netlist of
-commit 8ea47fc, r8 to r15 on that of commit 86de25c (RTL of a714145).
-Setup figures are at the slow corner, hold figures the worst of both corners (r0 loaded the
-slow corner alone). Overflow is the total of the router's final congestion
-table, in gcell edges. Cell area excludes the SRAMs (1.50 mm2).
+commit 8ea47fc, r8 on that of commit 86de25c, and r9 onwards on the frozen RTL
+of a714145. Setup figures are at the slow corner, hold figures the worst of
+both corners (r0 loaded the slow corner alone). Overflow is the total of the
+router's final congestion table, in gcell edges. Cell area excludes the SRAMs
+(1.50 mm2).
 
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
 Run    Date        Stage reached        WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC    Cells (mm2)
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
-r0     2026-12-22  placement            -0.38     -1.08                                    2.48
-r0     2026-12-22  clock tree           -3.53     -64.17      -0.24                        2.57
+r0     2026-12-22  placement            -0.38     -1.08                                   2.48
+r0     2026-12-22  clock tree           -3.53     -64.17      -0.24                       2.57
 r0     2026-12-22  global route         -4.79     -129.24     -0.39      3,721
-r1     2026-12-22  placement            -0.37     -3.57                                    2.48
-r1     2026-12-22  clock tree           +0.24     0.00        +0.05                        2.59
+r1     2026-12-22  placement            -0.37     -3.57                                   2.48
+r1     2026-12-22  clock tree           +0.24     0.00        +0.05                       2.59
 r1     2026-12-22  global route         -0.22     -0.69       -0.21      1,752
 r2     2026-12-22  placement            -2.71     -4.42
 r2     2026-12-22  clock tree           +0.25     0.00        +0.04
 r2     2026-12-22  global route         +0.23     0.00        +0.05      570
-r3     2026-12-22  clock tree, stopped  -20.30    -6,198.92   -0.56                        2.49
-r4     2026-12-22  placement, stopped   -8.69     -2,215.44                                2.49
-r5     2026-12-22  placement            -0.31     -0.80                                    2.49
-r5     2026-12-22  clock tree           +0.27     0.00        +0.03                        2.58
+r3     2026-12-22  clock tree, stopped  -20.30    -6,198.92   -0.56                       2.49
+r4     2026-12-22  placement, stopped   -8.69     -2,215.44                               2.49
+r5     2026-12-22  placement            -0.31     -0.80                                   2.49
+r5     2026-12-22  clock tree           +0.27     0.00        +0.03                       2.58
 r5     2026-12-22  global route         +0.21     0.00        +0.03      96
 r6     2026-12-22  global route         +0.21     0.00        +0.04      78
 r6     2026-12-22  detailed route       +0.67     0.00        -0.38                0
 r7     2026-12-22  detailed route       -0.12     -0.58       +0.04                0      2.64
 r7     2026-12-22  sign-off slack       -0.41     -12.89      +0.05                       2.64
-r8     2026-12-22  placement            -0.06     -0.66                                    2.49
+r8     2026-12-22  placement            -0.06     -0.66                                   2.49
 r8     2026-12-22  clock tree           -0.04     -0.11       +0.05
 r8     2026-12-22  global route         +0.07     0.00        +0.06      43
 r8     2026-12-22  detailed route       +0.14     0.00        +0.03                0      2.61
-r8     2026-12-22  sign-off slack       -0.27     -0.29       +0.03                              2.61
-=====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
-
-Placement figures are before the clock tree, with ideal clocks. The r3 clock
-tree figures are from before its repair, which was stopped. Detailed route
-figures are the flow's own, on wires extracted with the nominal rules; up to
-r8 the flow's timer read no wire after routing (run record r10), so those
+r8     2026-12-22  sign-off slack       -0.27     -0.29       +0.03                       2.61
 r9     2026-12-23  detailed route       -0.02     -0.02       +0.09                0
 r10    2026-12-23  placement            -0.05     -0.05                                   2.56
 r10    2026-12-23  global route                                          61
@@ -62,9 +57,16 @@ r15    2026-12-23  sign-off, whole      +0.07     0.00        +0.05             
 r16    2026-12-23  global route                                          188
 r16    2026-12-23  detailed route       +0.32     0.00        +0.08                0
 r16    2026-12-23  sign-off, whole      +0.07     0.00        +0.04                0      2.64
-rows are on pin loads alone. r9 reran only the route stage of r8, and r15 only
-that of r14. The
-sign-off slack rows are the sign-off's slack check alone, and the whole rows
-whole sign-off runs (all modes and corners, maximum RC at the slow corner). DRC is the router's count of violations, and
-on the whole sign-off rows the kit's deck's markers.
+=====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
 
+Placement figures are before the clock tree, with ideal clocks. The r3 clock
+tree figures are from before its repair, which was stopped. Detailed route
+figures up to r16 are the flow's own, on wires extracted with the nominal
+rules; up to r8 the flow's timer read no wire after routing (run record r10),
+so those rows are on pin loads alone. From r20 the flow times the routed
+layout at the RC of the sign-off corners (maximum RC at the slow corner,
+minimum at the fast one). r9 reran only the route stage of r8, and r15 only
+that of r14. The sign-off slack rows are the sign-off's slack check alone,
+and the whole rows whole sign-off runs (all modes and corners, maximum RC at
+the slow corner). DRC is the router's count of violations, and on the whole
+sign-off rows the kit's deck's markers.
