@@ -2,6 +2,7 @@
 
 set_thread_count $::env(NUM_THREADS)
 source tools/layout.tcl
+source flow/kit.tcl
 
 # Setup at the slow corner, hold at both
 define_corners slow fast
@@ -17,6 +18,7 @@ foreach lib $::env(SRAM_LIBS_FAST) {
 proc load_stage {stage} {
   read_db $::env(FLOW_DIR)/$stage.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
+  kit_via_resistance
   # Estimates then follow the extraction rules that sign-off reads
   estimate_like_extraction $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
