@@ -27,7 +27,7 @@ export SRAM_LIBS_FAST := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fas
 RTL_FILES ?= rtl/dim_pkg.sv $(filter-out rtl/dim_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
 
-.PHONY: all synth synth-units floorplan place cts grt route final check pictures ci-flow clean
+.PHONY: all synth synth-units floorplan place cts grt route final timing check pictures ci-flow clean
 all: final
 
 # Each stage reruns when the content of its inputs changes: a stage's .sum
@@ -61,23 +61,33 @@ $(SYNTH_DIR)/units/synth.log: $(SYNTH_DIR)/synth.sum
 	SYNTH_SDC=constraints/func.sdc SYNTH_KEEP_UNITS="$(UNITS)" RTL_FILES="$(RTL_FILES)" \
 	$(SYNTH_CMD) > $@.tmp 2>&1 && mv $@.tmp $@
 
+# Extraction rules at the RC of sign-off's slow and fast corners, whose
+# capacitance is 1.12 and 0.88 times the kit's nominal rules
+RC_RULES := $(BUILD)/rules/max_rc.rules $(BUILD)/rules/min_rc.rules
+$(BUILD)/rules/max_rc.rules: $(PLATFORM_DIR)/rcx_patterns.rules flow/scale_rules.py
+	@mkdir -p $(dir $@)
+	python3 flow/scale_rules.py $< 1.12 $@
+$(BUILD)/rules/min_rc.rules: $(PLATFORM_DIR)/rcx_patterns.rules flow/scale_rules.py
+	@mkdir -p $(dir $@)
+	python3 flow/scale_rules.py $< 0.88 $@
+
 # Layout stages: each reads the previous stage's checkpoint
 LAYOUT_SETTINGS := $(PNR_CMD)
 
 $(BUILD)/floorplan.sum: $(NETLIST) FORCE
-	$(call content_sum,$(NETLIST) flow/setup.tcl tools/layout.tcl flow/floorplan.tcl flow/scan.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(LAYOUT_SETTINGS))
+	$(call content_sum,$(NETLIST) flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/floorplan.tcl flow/scan.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(LAYOUT_SETTINGS))
 $(BUILD)/pins.sum: $(BUILD)/floorplan.odb FORCE
-	$(call content_sum,$(BUILD)/floorplan.odb flow/setup.tcl tools/layout.tcl flow/pins.tcl,$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/floorplan.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/pins.tcl,$(LAYOUT_SETTINGS))
 $(BUILD)/pdn.sum: $(BUILD)/pins.odb FORCE
-	$(call content_sum,$(BUILD)/pins.odb flow/setup.tcl tools/layout.tcl flow/pdn.tcl,$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/pins.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/pdn.tcl,$(LAYOUT_SETTINGS))
 $(BUILD)/place.sum: $(BUILD)/pdn.odb FORCE
-	$(call content_sum,$(BUILD)/pdn.odb flow/setup.tcl tools/layout.tcl flow/place.tcl flow/scan.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/pdn.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/place.tcl flow/scan.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
 $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
-	$(call content_sum,$(BUILD)/place.odb flow/setup.tcl tools/layout.tcl flow/cts.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/place.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/cts.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
 $(BUILD)/grt.sum: $(BUILD)/cts.odb FORCE
-	$(call content_sum,$(BUILD)/cts.odb flow/setup.tcl tools/layout.tcl flow/grt.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
-$(BUILD)/route.sum: $(BUILD)/grt.odb FORCE
-	$(call content_sum,$(BUILD)/grt.odb flow/setup.tcl tools/layout.tcl flow/route.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/cts.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/grt.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
+$(BUILD)/route.sum: $(BUILD)/grt.odb $(RC_RULES) FORCE
+	$(call content_sum,$(BUILD)/grt.odb $(RC_RULES) flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/route.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
 
 # A stage's checkpoint follows only the content sum of its inputs
 $(BUILD)/%.odb: $(BUILD)/%.sum
@@ -108,7 +118,7 @@ FIGURES := doc/figures
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
 
 $(BUILD)/final.sum: $(BUILD)/route.odb FORCE
-	$(call content_sum,$(BUILD)/route.odb flow/setup.tcl tools/layout.tcl flow/final.tcl flow/gds_merge.py flow/picture.tcl $(KIT_GDS),$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/route.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/final.tcl flow/gds_merge.py flow/picture.tcl $(KIT_GDS),$(LAYOUT_SETTINGS))
 
 $(FINAL_DIR)/$(TOP).gds: $(BUILD)/final.sum
 	$(PNR_CMD) -log $(BUILD)/final.log flow/final.tcl > /dev/null || (tail -30 $(BUILD)/final.log; exit 1)
@@ -120,7 +130,18 @@ $(FINAL_DIR)/$(TOP).gds: $(BUILD)/final.sum
 	  PICTURE_OPTIONS="Layers/Metal1 false Layers/Metal2 false Layers/Metal5 false Layers/TopMetal1 false" \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/picture_final.log 2>&1
 
-final: $(FINAL_DIR)/$(TOP).gds
+final: $(FINAL_DIR)/$(TOP).gds timing
+
+# Timing of the routed layout in each mode at the slow and fast corners, as
+# sign-off times it
+TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/timing/$(mode)_$(corner).rpt))
+timing: $(TIMING_REPORTS)
+$(BUILD)/timing/%.rpt: $(BUILD)/route.odb $(RC_RULES) flow/timing.tcl flow/kit.tcl $(SDC_FILES)
+	@mkdir -p $(dir $@)
+	TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(PNR_CMD) -log $@.log flow/timing.tcl > /dev/null || (tail -30 $@.log; exit 1)
+	mv $@.log $@
+	@grep -E "^timing: (func|shift)|^worst slack" $@
 
 # Floorplan and scan targets on the placed design
 check: $(BUILD)/place.odb
@@ -207,3 +228,11 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	test -z "$$failed" || (echo "own checks failed:$$failed"; exit 1)
+
+# The whole sign-off of the layout built from this checkout, recorded in
+# runs/signoff.csv, then the project's own checks on the same layout
+SIGNOFF_OUT := build/signoff_full
+.PHONY: signoff
+signoff: final
+	signoff run signoff/$(TOP).toml -j 6 --record --out $(SIGNOFF_OUT)/a_step
+	$(MAKE) --no-print-directory own-checks
