@@ -467,6 +467,20 @@ def case_zero():
                 "a single-channel burst with a saturated vector")
     case.config(k=8)
     case.chirp(case.noise_frame(100))
+
+    # channel 0 four times stronger than the rest: its diagonal entry alone
+    # sets the drain shift
+    frame = case.noise_frame(300)
+    direction = [d * (1 if c == 0 else 0.25) for c, d in enumerate(random_direction(rng))]
+    add_interference(frame, 100, 100, 8000, direction, rng)
+    segments = case.chirp(frame)
+    powers = [sum(re * re + im * im for re, im in (quantize(frame[n])[c] for n in range(100, 200)))
+              for c in range(dim.CHANNELS)]
+    case.expect(len(segments) == 1 and segments[0].votes == 100 and segments[0].mode == "own"
+                and segments[0].shift == powers[0].bit_length() - 31
+                and max(p.bit_length() for p in powers[1:]) <= 31,
+                "a burst whose drain shift comes from channel 0 alone")
+    case.chirp(case.noise_frame(100))
     return case
 
 
