@@ -59,6 +59,7 @@
       "+test=slow",
       "+test=backpressure",
       "+test=reset",
+      "+test=scan",
       "+test=stress +seed=1",
       "+test=stress +seed=2"
     ]

@@ -38,6 +38,7 @@ module dunkeld_im_tb;
   logic         m_axis_tlast;
   logic         m_axis_tvalid;
   logic         m_axis_tready = 1'b1;
+  logic         scan_mode = 1'b0;
   logic [15:0]  scan_out;
 
   initial begin
@@ -59,7 +60,7 @@ module dunkeld_im_tb;
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_en       (1'b0),
     .scan_in       (16'h0000),
     .scan_out      (scan_out)
@@ -85,6 +86,7 @@ module dunkeld_im_tb;
   int     accesses_before = 0;
   int     max_reports = MAX_REPORTS;
   int     power_up_cycles = RESET_CYCLES;
+  int     scan_clears = 0;
 
   // Case files
 
@@ -142,6 +144,7 @@ module dunkeld_im_tb;
   logic   reset_active_before = 1'b0;
   logic   armed = 1'b0;
   int     resets_seen = 0;
+  int     scan_clears_served = 0;
   longint release_edge = 0;
   longint first_ready_after_release = -1;
   logic   waiting_first_ready = 1'b0;
@@ -633,6 +636,7 @@ module dunkeld_im_tb;
   always @(posedge clk) begin
     logic reset_active;
     logic reset_begins;
+    logic scan_clear;
     logic valid_held;
     logic [271:0] word;
     int gap;
@@ -647,10 +651,14 @@ module dunkeld_im_tb;
       end
     end
 
-    // Reset acts two cycles after rst_n falls and until two cycles after it rises
-    reset_active = !reset_samples[1] || !reset_samples[2];
+    // Reset acts two cycles after rst_n falls and until two cycles after it
+    // rises. In scan mode it acts at once, and the sequence counts each clear
+    // it gives there, since a pulse between two edges is never sampled.
+    scan_clear = scan_clears != scan_clears_served;
+    scan_clears_served = scan_clears;
+    reset_active = !reset_samples[1] || !reset_samples[2] || (scan_mode && !rst_n);
     reset_samples <= {reset_samples[1:0], rst_n};
-    reset_begins = reset_active && !reset_active_before;
+    reset_begins = (reset_active && !reset_active_before) || scan_clear;
     reset_active_before = reset_active;
     if (reset_begins) begin
       if (!armed) begin
@@ -677,8 +685,9 @@ module dunkeld_im_tb;
       if (m_axis_tvalid && $isunknown({m_axis_tuser, m_axis_tlast, m_axis_tdata})) begin
         fail("m_axis beat has unknown bits while valid");
       end
-      if ((s_axis_tready !== settled_s_ready || m_axis_tvalid !== settled_m_valid
-                            || m_axis_tuser !== settled_m_user || m_axis_tlast !== settled_m_last)) begin
+      // A scan-mode clear moves the outputs between edges by design
+      if (!scan_clear && (s_axis_tready !== settled_s_ready || m_axis_tvalid !== settled_m_valid
+                          || m_axis_tuser !== settled_m_user || m_axis_tlast !== settled_m_last)) begin
         fail("an output changed between clock edges");
       end
 
@@ -1002,6 +1011,84 @@ module dunkeld_im_tb;
     expected_compares += out_count;
   endtask
 
+  task automatic expect_cleared(input string where);
+    if (s_axis_tready || m_axis_tvalid) begin
+      complain($sformatf("%s: s_axis_tready or m_axis_tvalid still high after rst_n fell in scan mode", where));
+    end
+  endtask
+
+  // Scan-mode resets: rst_n clears the registers at once, without a clock
+  // edge. The case must match after each of them.
+  task automatic run_scan();
+    real period;
+    real step;
+
+    period = 8.0;
+    void'($value$plusargs("period_ns=%f", period));
+    step = period / 16.0;
+    load_case(replay_case);
+    expected_compares = 0;
+
+    // Power-up by a pulse that ends before the first clock edge, so every
+    // register starts from the simulator's initial value
+    scan_mode = 1'b1;
+    rst_n = 1'b1;
+    #(step);
+    rst_n = 1'b0;
+    scan_clears++;
+    #(step);
+    expect_cleared("power-up");
+    rst_n = 1'b1;
+    #(step);
+    scan_mode = 1'b0;
+    wait_cycles(4);
+    clear_program();
+    append_case();
+    start_source(1'b0);
+    wait_case_done();
+    check_case_complete();
+    expected_compares += out_count;
+
+    // Under backpressure, with a beat held at the egress. The hand-back
+    // lowers scan_mode while rst_n is still low, so the synchronizer, which
+    // has sampled it, carries the reset on and releases it as in function.
+    clear_program();
+    for (int k = 0; k < 1280; k++) begin
+      append_beat(make_beat(0, k == 1279, k == 0 ? 2'b01 : 2'b00, '0));
+    end
+    compare_file = 1'b0;
+    start_source(1'b0);
+    wait_egress(egress_count + 40);
+    @(negedge clk);
+    ready_mode = READY_LOW;
+    wait_cycles(5 * SLOT_CYCLES + 3);
+    if (!m_axis_tvalid) begin
+      complain("no egress beat held under backpressure before the scan-mode reset");
+    end
+    #(step);
+    scan_mode = 1'b1;
+    #(step);
+    rst_n = 1'b0;
+    scan_clears++;
+    #(step);
+    expect_cleared("backpressure");
+    repeat (RESET_CYCLES) @(negedge clk);
+    scan_mode = 1'b0;
+    clear_program();
+    append_dropped_beats(3);
+    append_case();
+    compare_file = 1'b1;
+    start_source(1'b0);
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(SLOT_CYCLES);
+    ready_mode = READY_HIGH;
+    expect_first_access("scan hand-back");
+    wait_case_done();
+    check_case_complete();
+    expected_compares += out_count;
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("casedir=%s", case_dir));
@@ -1021,6 +1108,7 @@ module dunkeld_im_tb;
       "backpressure": run_backpressure();
       "stress": run_stress();
       "reset": run_reset();
+      "scan": run_scan();
       default: complain($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
@@ -26,6 +26,11 @@ else
   done
 fi
 
+# RTL_DIR points the bench at another copy of rtl/, such as a mutated one
+if [ -n "${RTL_DIR:-}" ]; then
+  rtl=("${rtl[@]/#rtl\//$RTL_DIR/}")
+fi
+
 # Runs from design.json, else the full list
 runs=()
 if [ -f design.json ]; then
@@ -42,10 +47,16 @@ if [ "${#runs[@]}" -lt 2 ]; then
     "+test=slow"
     "+test=backpressure"
     "+test=reset"
+    "+test=scan"
     "+test=stress +seed=1"
     "+test=stress +seed=2"
   )
 fi
+
+# The scan run's power-up clear must not lean on the simulator's zero start,
+# so it also runs from all ones, as sign-off's gate and mutant runs do, and
+# from a random state
+runs+=("+test=scan +verilator+rand+reset+1" "+test=scan +verilator+rand+reset+2 +verilator+seed+1")
 
 # Build
 echo "building the bench in $out"
