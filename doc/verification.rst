@@ -1,0 +1,101 @@
+=======================
+Dunkeld-IM verification
+=======================
+
+The top-level testbench (``tb/dunkeld_im_tb.sv``) drives the ingress with the
+beats of a case from ``tests/cases`` and checks every egress beat twice: against
+the reference model's expected beat in the case's output file, and against the
+ingress beat it came from (chirp start, TLAST, unchanged data when not
+repaired). The cases are written by ``model/gen_cases.py`` from the model,
+which also checks that each case still does what it was built for. Every run
+also checks the release rule and a constant release slack for each cycle of
+the slot, AXI stability at the egress, that no output changes between clock
+edges in function, that ``s_axis_tready`` and ``m_axis_tvalid`` are low while
+reset acts, the delay-line occupancy, and a watchdog. A run passes only when
+every beat of its cases has been compared.
+
+Runs
+====
+
+Runs are chosen by ``+test``. Sign-off's bench check runs each once from a
+zero start, and its mutant runs start from all ones. ``tests/bench/run.sh``
+runs each from a zero start and repeats ``scan`` from all ones and from a
+random state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives
+   * - ``workload``
+     - the sustained workload at full rate, which measures cycles a snapshot and the 7,200-cycle latency of every position and gives the activity for power
+   * - ``edges``
+     - bursts at both chirp ends, closings at P-6 and P, a cut at P-8 with its tail at P, a gap and a TLAST closing on one position, a 1,026-position chirp of interference
+   * - ``zero``
+     - an all-zero burst, a dead channel 0, alternating signs, a covariance with no shift, full-scale bursts, one channel alone, and a burst whose drain shift comes from channel 0 alone
+   * - ``config``
+     - bypass between chirps, packets inside a chirp, K of 0 and 9, dropped beats, merging at gaps of 63 and 64, dilation of 63 clipped at the chirp ends
+   * - ``queues``
+     - back-to-back 64-position chirps, 20 or more descriptors held, chains of short all-burst chirps that find the drain copy occupied
+   * - ``noise``
+     - start-up from the reset floor and a 14 dB noise step
+   * - ``slow``
+     - 500-position bursts delivered at one beat in 2 and in 4 slots
+   * - ``backpressure``
+     - the workload with single-cycle and long ``m_axis_tready`` drops, until the ingress stalls
+   * - ``reset``
+     - functional resets at power-up with beats waiting, alone, mid-traffic and under backpressure, each followed by an access in the first cycle after release
+   * - ``scan``
+     - scan-mode resets: a power-up pulse that ends before the first clock edge, and one under backpressure that must clear ``s_axis_tready`` and ``m_axis_tvalid`` before the next edge, then hands back to the synchronizer
+   * - ``stress``
+     - random configurations, chirp lengths, gaps and bursts, junk on the idle ingress and a random ``m_axis_tready``, at seeds 1 and 2
+
+Mutants
+=======
+
+Sign-off's mutant check draws single changes of the RTL and needs the runs to
+catch a share of them. The whole sign-off run on r16 listed five survivors.
+Three are now caught. Each new test was seen to fail on a copy of the RTL with
+the change made by hand and to pass on the RTL. The other two change nothing
+that a port can show, for the reasons below, and stay listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - outcome
+   * - 8, ``load_done`` of ``dim_vector_queue`` is never reset
+     - In function the clock runs during reset, so the register is cleared one cycle after reset begins. After a scan-mode clear with no clock edge it keeps its start value, and a 1 makes the read side take the start value of the queue's load register as the first burst's vector.
+     - caught by ``scan`` from an all-ones start: its first burst is projected with a wrong vector. From a zero start it passes.
+   * - 9, ``post_continuation`` of ``dim_detector`` inverted
+     - see below
+     - equivalent
+   * - 12, ``rst_n`` stuck at 1 in the scan-mode arm of ``dim_reset_sync``
+     - The reset mux drives the clear of every register, so ``rst_n`` does nothing in scan mode. No run raised ``scan_mode`` before.
+     - caught by ``scan``: ``m_axis_tvalid`` stays high after ``rst_n`` falls
+   * - 21, ``slot_phase == 0`` stuck at 1 in the operand select of lane 3
+     - see below
+     - equivalent
+   * - 105, the ``DRAIN_SCAN`` case match stuck at 1 for ``drain_index``
+     - Every state but ``DRAIN_SHIFT`` and ``DRAIN_WRITE`` loads the next scan index, so the scan for the shift starts at entry 34 (entry 8 after reset) and never reads R[0][0].
+     - caught by ``zero``: its last burst has channel 0 at four times the amplitude of the others, so the shift of 2 comes from R[0][0] alone and the mutant's shift of 0 wraps it
+
+Mutant 9 inverts the output of the register, and the mutant check takes the
+register's hold path from that inverted output. The register loads
+``next_continues`` in the last cycle of a slot and toggles in every other cycle,
+so its output is inverted in cycle 0 and right again in cycle 1. The descriptor
+queue reads ``post_continuation`` only in cycle 1, where it writes a TLAST
+closing (in cycle 0 it takes the pre closing's flag). Every descriptor mode is
+therefore unchanged. An inversion that holds its value gives wrong modes in
+cycle 1, and ``edges``, ``queues``, ``reset`` and ``scan`` fail on it.
+
+Mutant 21 forces the comparison with cycle 0 in the loop that selects lane 3's
+operands, for all four operands. Every later cycle of the loop overrides it,
+so it only acts in cycle 7, where lane 3 has no operation (operation 52 is
+idle) and now loads ``v`` and ``y`` of channel 3 in place of zeros. Their term
+reaches the term register in cycle 2 of the next slot. Lane 3's term is read by
+the ``s`` tree only in cycle 3, by the accumulator ring only in cycles 4 to 7
+and 0, and by the ``z`` register only in cycle 1. In cycle 2 the ring ticks
+only for a move or a clear, which empties it without adding the term. Only the operand, product and
+term registers of lane 3 change. Every run passes on it.
