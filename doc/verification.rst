@@ -8,8 +8,8 @@ the reference model's expected beat in the case's output file, and against the
 ingress beat it came from (chirp start, TLAST, unchanged data when not
 repaired). The cases are written by ``model/gen_cases.py`` from the model,
 which also checks that each case still does what it was built for. Every run
-also checks the release rule and a constant release slack for each cycle of
-the slot, AXI stability at the egress, that no output changes between clock
+also checks the release rule (and, where the egress is always ready, one
+release slack for each cycle of the slot), AXI stability at the egress, that no output changes between clock
 edges in function, that ``s_axis_tready`` and ``m_axis_tvalid`` are low while
 reset acts, the delay-line occupancy, and a watchdog. A run passes only when
 every beat of its cases has been compared.
@@ -17,7 +17,8 @@ every beat of its cases has been compared.
 Runs
 ====
 
-Runs are chosen by ``+test``. Sign-off's bench check runs each once from a
+Runs are chosen by ``+test``. Sign-off allows twelve, and the bench uses all
+of them. Sign-off's bench check runs each once from a
 zero start, and its mutant runs start from all ones. ``tests/bench/run.sh``
 runs each from a zero start and repeats ``scan`` from all ones and from a
 random state.
