@@ -11,7 +11,7 @@ TOP := dunkeld_im
 BUILD := build/flow
 export FLOW_DIR := $(BUILD)
 
-# Kit views, slow and fast corners. The platform's copies are the ones sign-off reads:
+# Kit views, slow, typical and fast corners. The platform's copies are the ones sign-off reads:
 # its technology LEF names the via rules that the power grid writes into the DEF.
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -22,6 +22,8 @@ export CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_LIBS_SLOW := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SRAM_LIBS_FAST := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export CELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_LIBS_TYP := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 
 # Sources, package first
 RTL_FILES ?= rtl/dim_pkg.sv $(filter-out rtl/dim_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -136,6 +138,135 @@ pictures: $(BUILD)/grt.odb
 	  PICTURE_OPTIONS="Layers/Metal1 false Layers/Metal5 false Layers/TopMetal1 false" \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/picture_place.log 2>&1
 	python3 flow/congestion_map.py $(BUILD)/grt.def $(BUILD)/grt_congestion.rpt $(FIGURES)/congestion.png
+
+# Hand-off views of one step, built into build/views/STEP from the step's
+# routed database and final files. VIEWS_STEP=b_step takes the ECO's layout;
+# VIEWS_LAYOUT, VIEWS_ODB and VIEWS_FINAL point at another copy.
+VIEWS_STEP ?= a_step
+ifeq ($(VIEWS_STEP),b_step)
+VIEWS_LAYOUT ?= build/bstep
+VIEWS_FUNC_SDC ?= constraints/func_b.sdc
+VIEWS_SHIFT_SDC ?= constraints/shift_b.sdc
+else
+VIEWS_LAYOUT ?= $(BUILD)
+VIEWS_FUNC_SDC ?= constraints/func.sdc
+VIEWS_SHIFT_SDC ?= constraints/shift.sdc
+endif
+VIEWS_ODB ?= $(VIEWS_LAYOUT)/route.odb
+VIEWS_FINAL ?= $(VIEWS_LAYOUT)/final
+VIEWS_DIR := build/views/$(VIEWS_STEP)
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_REPORTS := $(VIEWS_DIR)/reports
+VIEWS_MODES := func shift
+VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+views_sdc_func := $(VIEWS_FUNC_SDC)
+views_sdc_shift := $(VIEWS_SHIFT_SDC)
+views_env = VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
+
+# Sign-off's RC corners: the nominal extraction with its capacitance unit
+# scaled, 1.12 for maximum RC at the slow corner and 0.88 for minimum at the fast
+spef_scale_slow_1p08V_125C := 1.12
+spef_scale_typ_1p20V_25C := 1
+spef_scale_fast_1p32V_m40C := 0.88
+
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _pg.v _pins.txt) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+  $(VIEWS_DIR)/timing.txt $(VIEWS_DIR)/ir.txt
+
+VIEWS_COMMITTED := $(TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib) \
+  $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc) $(TOP)_pins.txt timing.txt ir.txt
+
+.PHONY: views views-sums views-update
+views: $(VIEWS)
+	flow/views_sums.sh $(VIEWS_DIR)
+
+views-sums:
+	flow/views_sums.sh $(VIEWS_DIR)
+
+# The small views go into views/STEP, to be committed with their layout
+views-update: $(VIEWS)
+	mkdir -p views/$(VIEWS_STEP)
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/$(VIEWS_STEP)/
+
+# Every view follows the content of the layout, the constraints and the scripts
+$(VIEWS_WORK)/inputs.sum: FORCE
+	@for file in $(VIEWS_ODB) $(VIEWS_FINAL)/$(TOP).def $(VIEWS_FINAL)/$(TOP).v $(VIEWS_FINAL)/$(TOP).gds; do \
+	  test -f $$file || { echo "views: FAIL no $$file"; exit 1; }; done
+	$(call content_sum,$(VIEWS_ODB) $(addprefix $(VIEWS_FINAL)/$(TOP),.def .v .gds) $(wildcard constraints/*) \
+	  $(wildcard flow/views*) tools/tools.mk,$(VIEWS_STEP) $(PNR_CMD) $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(spef_scale_$(corner))))
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_WORK)/inputs.sum
+	cp $(VIEWS_FINAL)/$(TOP).gds $@.tmp
+	mv $@.tmp $@
+
+# Abstract and netlists. The netlist must equal the step's final one, or the
+# database and the DEF that the extraction reads are not the same layout.
+$(VIEWS_WORK)/abstract_occupied.lef $(VIEWS_WORK)/abstract_plain.lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v &: $(VIEWS_WORK)/inputs.sum
+	$(views_env) $(PNR_CMD) -log $(VIEWS_WORK)/write.log flow/views_write.tcl > /dev/null || (tail -20 $(VIEWS_WORK)/write.log; exit 1)
+	@cmp -s $(VIEWS_DIR)/$(TOP).v $(VIEWS_FINAL)/$(TOP).v || \
+	  { echo "views: FAIL the netlist of $(VIEWS_ODB) differs from $(VIEWS_FINAL)/$(TOP).v"; rm -f $(VIEWS_DIR)/$(TOP).v; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/abstract_occupied.lef
+	python3 flow/views.py lef --occupied $< --plain $(VIEWS_WORK)/abstract_plain.lef --out $@
+
+# Parasitics. The router's own extraction read the median net of r16 with 5.7%
+# more capacitance than sign-off's, so OpenROAD extracts from the final DEF.
+$(VIEWS_WORK)/$(TOP)_nominal.spef: $(VIEWS_WORK)/inputs.sum
+	VIEWS_DEF=$(VIEWS_FINAL)/$(TOP).def VIEWS_SPEF=$@.tmp $(OPENROAD) -exit -no_splash -threads $(NUM_THREADS) \
+	  flow/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 || (tail -20 $(VIEWS_WORK)/extract.log; exit 1)
+	mv $@.tmp $@
+
+# The date line is cleared so that equal layouts give equal files
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/$(TOP)_nominal.spef
+	sed -e '1,20s/^\*DATE .*/*DATE ""/' -e '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(spef_scale_$*) PF/' $< > $@.tmp
+	@head -20 $@.tmp | grep -q '^\*C_UNIT $(spef_scale_$*) PF$$' || \
+	  { echo "views: FAIL no capacitance unit of 1 PF in $<"; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# Timing models, one corner a session: with several corners loaded, a fast
+# model takes the slow corner's clock-to-output delays
+$(VIEWS_WORK)/model_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef
+	$(views_env) VIEWS_CORNER=$* VIEWS_SPEF=$< VIEWS_SDC=$(views_sdc_func) VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc \
+	  VIEWS_LIB=$@.tmp $(PNR_CMD) -log $(VIEWS_WORK)/model_$*.log flow/views_model.tcl > /dev/null \
+	  || (tail -20 $(VIEWS_WORK)/model_$*.log; exit 1)
+	mv $@.tmp $@
+
+.SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/model_$(corner).lib)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_WORK)/model_%.lib
+	python3 flow/views.py liberty --in $< --step $(VIEWS_STEP) --out $@
+
+# Timing reports of each mode at each corner, a session each
+define views_timing
+	$(views_env) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SPEF=$< VIEWS_SDC=$(views_sdc_$(1)) \
+	  VIEWS_REPORTS=$(VIEWS_REPORTS)/$(2)/$(1) $(PNR_CMD) -log $(VIEWS_WORK)/timing_$(1)_$(2).log flow/views_timing.tcl \
+	  > /dev/null || (tail -20 $(VIEWS_WORK)/timing_$(1)_$(2).log; exit 1)
+endef
+
+$(VIEWS_REPORTS)/%/func.figures: $(VIEWS_DIR)/$(TOP)_%.spef
+	$(call views_timing,func,$*)
+
+$(VIEWS_REPORTS)/%/shift.figures: $(VIEWS_DIR)/$(TOP)_%.spef
+	$(call views_timing,shift,$*)
+
+# Each mode's SDC as the slow corner's session wrote it
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_REPORTS)/slow_1p08V_125C/%.figures
+	python3 flow/views.py sdc --in $(VIEWS_REPORTS)/slow_1p08V_125C/$*.sdc --source $(views_sdc_$*) \
+	  --step $(VIEWS_STEP) --out $@
+
+$(VIEWS_DIR)/timing.txt: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/$(corner)/$(mode).figures))
+	python3 flow/views.py timing --reports $(VIEWS_REPORTS) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
+	  --def $(VIEWS_FINAL)/$(TOP).def --step $(VIEWS_STEP) --out $@
+
+$(VIEWS_REPORTS)/ir/VDD.rpt $(VIEWS_REPORTS)/ir/VSS.rpt &: $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef
+	$(views_env) VIEWS_SPEF=$< VIEWS_SDC=$(views_sdc_func) VIEWS_REPORTS=$(VIEWS_REPORTS)/ir \
+	  $(PNR_CMD) -log $(VIEWS_WORK)/ir.log flow/views_ir.tcl > /dev/null || (tail -20 $(VIEWS_WORK)/ir.log; exit 1)
+
+$(VIEWS_DIR)/ir.txt: $(VIEWS_REPORTS)/ir/VDD.rpt $(VIEWS_REPORTS)/ir/VSS.rpt
+	python3 flow/views.py ir --reports $(VIEWS_REPORTS)/ir --def $(VIEWS_FINAL)/$(TOP).def --step $(VIEWS_STEP) --out $@
+
+$(VIEWS_DIR)/$(TOP)_pins.txt: $(VIEWS_WORK)/inputs.sum
+	python3 flow/views.py pins --def $(VIEWS_FINAL)/$(TOP).def --step $(VIEWS_STEP) --out $@
 
 # The flow at full size through the final views, the floorplan check and the
 # early sign-off on the placed DEF. CI_CHECKS names further check targets.

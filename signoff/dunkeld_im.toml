@@ -55,3 +55,20 @@ workload = "test=workload"
 # and every run prints that they were left out.
 [decks]
 extra_rules = false
+
+# Hand-off views: the committed copies equal what make views built last
+[[rebuilt]]
+committed = "views/a_step/*.lef"
+built = "build/views/a_step/*.lef"
+
+[[rebuilt]]
+committed = "views/a_step/*.lib"
+built = "build/views/a_step/*.lib"
+
+[[rebuilt]]
+committed = "views/a_step/*.sdc"
+built = "build/views/a_step/*.sdc"
+
+[[rebuilt]]
+committed = "views/a_step/*.txt"
+built = "build/views/a_step/*.txt"
