@@ -135,12 +135,29 @@ $(FINAL_DIR)/$(TOP).gds: $(BUILD)/final.sum
 final: $(FINAL_DIR)/$(TOP).gds timing
 
 # Timing of the routed layout in each mode at the slow and fast corners, as
-# sign-off times it
+# sign-off times it: parasitics extracted by OpenROAD from the final DEF
+# (flow/views_extract.tcl, as for the views), their capacitance scaled for
+# the corner's RC. The router's own extraction, which the route stage's
+# repair uses, read r20's worst setup path 50 ps slower than sign-off.
 TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/timing/$(mode)_$(corner).rpt))
+timing_scale_slow := 1.12
+timing_scale_fast := 0.88
 timing: $(TIMING_REPORTS)
-$(BUILD)/timing/%.rpt: $(BUILD)/route.odb $(RC_RULES) flow/timing.tcl flow/kit.tcl $(SDC_FILES)
+$(BUILD)/timing/nominal.spef: $(FINAL_DIR)/$(TOP).gds flow/views_extract.tcl
+	@mkdir -p $(dir $@)
+	VIEWS_DEF=$(FINAL_DIR)/$(TOP).def VIEWS_SPEF=$@.tmp $(OPENROAD) -exit -no_splash -threads $(NUM_THREADS) \
+	  flow/views_extract.tcl > $(BUILD)/timing/extract.log 2>&1 || (tail -20 $(BUILD)/timing/extract.log; exit 1)
+	mv $@.tmp $@
+$(BUILD)/timing/slow.spef $(BUILD)/timing/fast.spef: $(BUILD)/timing/%.spef: $(BUILD)/timing/nominal.spef
+	sed -e '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(timing_scale_$*) PF/' $< > $@.tmp
+	@head -20 $@.tmp | grep -q '^\*C_UNIT $(timing_scale_$*) PF$$' || \
+	  { echo "timing: FAIL no capacitance unit of 1 PF in $<"; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+.SECONDEXPANSION:
+$(BUILD)/timing/%.rpt: $(BUILD)/route.odb $(BUILD)/timing/$$(lastword $$(subst _, ,$$*)).spef flow/timing.tcl $(SDC_FILES)
 	@mkdir -p $(dir $@)
 	TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
+	  TIMING_SPEF=$(BUILD)/timing/$(lastword $(subst _, ,$*)).spef \
 	  $(PNR_CMD) -log $@.log flow/timing.tcl > /dev/null || (tail -30 $@.log; exit 1)
 	mv $@.log $@
 	@grep -E "^timing: (func|shift)|^worst slack" $@

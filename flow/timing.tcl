@@ -1,10 +1,8 @@
 # Timing of the routed layout as sign-off times it, one mode and one corner
-# a session: the committed SDC, extraction at the corner's RC, clocks
+# a session: the committed SDC, parasitics at the corner's RC, clocks
 # propagated
 
 set_thread_count $::env(NUM_THREADS)
-source tools/layout.tcl
-source flow/kit.tcl
 
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
@@ -14,17 +12,15 @@ foreach lib $::env(SRAM_LIBS_$views) {
   read_liberty $lib
 }
 read_db $::env(FLOW_DIR)/route.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-kit_via_resistance
+read_spef $::env(TIMING_SPEF)
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-extract_for_timing $::env(FLOW_DIR)/rules/[dict get {slow max_rc fast min_rc} $corner].rules
 
 puts "timing: $mode $corner"
-report_worst_slack -max
-report_worst_slack -min
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
 report_tns
 report_tns -min
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format summary -digits 3
