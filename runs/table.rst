@@ -57,6 +57,14 @@ r15    2026-12-23  sign-off, whole      +0.07     0.00        +0.05             
 r16    2026-12-23  global route                                          188
 r16    2026-12-23  detailed route       +0.32     0.00        +0.08                0
 r16    2026-12-23  sign-off, whole      +0.07     0.00        +0.04                0      2.64
+r17    2026-12-23  global route         +0.33     0.00        +0.09      81
+r18    2026-12-23  global route         +0.22     0.00        +0.08      51
+r19    2026-12-23  global route         +0.23     0.00        +0.07      21
+r20    2026-12-23  global route         +0.27     0.00        +0.08      5
+r20    2026-12-23  detailed route       +0.02     0.00        +0.03                0      2.63
+r20    2026-12-23  sign-off slack       +0.07     0.00        +0.05                       2.63
+r21    2026-12-23  global route         +0.26     0.00        +0.09      9
+r21    2026-12-23  detailed route       +0.05     0.00        +0.05                0
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
 
 Placement figures are before the clock tree, with ideal clocks. The r3 clock
