@@ -1,0 +1,551 @@
+============================
+Dunkeld-IM integration notes
+============================
+
+Dunkeld-IM is the interference burst localizer and repair block of the radar
+front end. It sits between the decimation chain on its west edge and the
+range FFT on its east edge, and takes its clock, reset and scan on the south
+edge. It is one flat level in IHP SG13G2 with 14 SRAMs and one clock, and the
+chip places it as a hard block from its abstract, its timing models and its
+constraints. What happens at the ports cycle by cycle is specified in the
+interface document (Dunkeld-IM interface).
+
+Most figures here come from the routed layout r16, whose whole sign-off run
+passed, or from the hand-off views built from it. The final A-step layout
+will replace them, and every figure names the run it came from. Clock
+latency, skew, slack, IR drop and power will move with that layout, while the
+outline, the pins and the budgets are fixed.
+
+Outline and pins
+================
+
+The block is a rectangle of 2,124.96 by 2,971.08 um (r16 abstract), with the
+core 10.08 um inside the west and east edges. The outline is held by a
+sign-off goal from the RTL freeze, so it does not change with later layouts.
+Every signal pin is 0.2 by 0.72 um at the die edge. The AXI buses sit on
+Metal3 along the centre band at a pitch of 1.68 um, and the south pins sit on
+Metal2 in the south middle gap at a pitch of 4.8 um. Pins are placed by the
+flow's pin script in bus order, so the same positions come back in every
+layout and in the B-step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - dir
+     - width
+     - layer
+     - order
+     - position (um)
+   * - west
+     - ``s_axis_tdata``
+     - in
+     - 256
+     - Metal3
+     - 1 to 256
+     - 1,165.08 to 1,593.48
+   * - west
+     - ``s_axis_tuser``
+     - in
+     - 2
+     - Metal3
+     - 257, 258
+     - 1,595.16, 1,596.84
+   * - west
+     - ``s_axis_tlast``
+     - in
+     - 1
+     - Metal3
+     - 259
+     - 1,598.52
+   * - west
+     - ``s_axis_tvalid``
+     - in
+     - 1
+     - Metal3
+     - 260
+     - 1,600.20
+   * - west
+     - ``s_axis_tready``
+     - out
+     - 1
+     - Metal3
+     - 261
+     - 1,601.88
+   * - east
+     - ``m_axis_tdata``
+     - out
+     - 256
+     - Metal3
+     - 1 to 256
+     - 1,158.36 to 1,586.76
+   * - east
+     - ``m_axis_tuser``
+     - out
+     - 10
+     - Metal3
+     - 257 to 266
+     - 1,588.44 to 1,603.56
+   * - east
+     - ``m_axis_tlast``
+     - out
+     - 1
+     - Metal3
+     - 267
+     - 1,605.24
+   * - east
+     - ``m_axis_tvalid``
+     - out
+     - 1
+     - Metal3
+     - 268
+     - 1,606.92
+   * - east
+     - ``m_axis_tready``
+     - in
+     - 1
+     - Metal3
+     - 269
+     - 1,608.60
+   * - south
+     - ``scan_in``
+     - in
+     - 16
+     - Metal2
+     - 1 to 16
+     - 971.52 to 1,043.52
+   * - south
+     - ``scan_mode``
+     - in
+     - 1
+     - Metal2
+     - 17
+     - 1,048.32
+   * - south
+     - ``scan_en``
+     - in
+     - 1
+     - Metal2
+     - 18
+     - 1,053.12
+   * - south
+     - ``rst_n``
+     - in
+     - 1
+     - Metal2
+     - 19
+     - 1,057.92
+   * - south
+     - ``clk``
+     - in
+     - 1
+     - Metal2
+     - 20
+     - 1,062.72
+   * - south
+     - ``scan_out``
+     - out
+     - 16
+     - Metal2
+     - 21 to 36
+     - 1,067.52 to 1,139.52
+
+Positions are pin centres, along y on the west and east edges and along x on
+the south edge, measured from the die's south-west corner. Order counts each
+edge from its south or west end, and a bus runs from bit 0 upwards. The pin
+order view lists every one of the 566 signal pins as pin, edge, layer,
+position and order, and the abstract carries the antenna figures of each pin
+for the chip's router. No pin lies on the north edge.
+
+The abstract obstructs Metal1 to Metal5 over the whole block. TopMetal1
+holds only the supply straps, and TopMetal2 holds nothing.
+
+Clock
+=====
+
+``clk`` enters at the middle of the south edge and drives the root buffer of
+the clock tree inside the block. The same port carries ``core_clk`` (8.0 ns)
+in the functional mode and ``scan_clk`` (40 ns) in scan shift, and the block
+has no other clock and no generated clock. Clock gates sit inside the tree,
+with their test enable on ``scan_en``, so they are held open during shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock arrival at the registers (ns)
+     - slow
+     - typical
+     - fast
+     - run
+   * - mean
+     - 1.92
+     - 1.25
+     - 0.86
+     - r16, whole sign-off
+   * - earliest to latest
+     - 1.82 to 2.29
+     - 1.17 to 1.54
+     - 0.80 to 1.10
+     - r16, whole sign-off
+   * - skew across the tree
+     - 0.47
+     - 0.37
+     - 0.30
+     - r16, whole sign-off
+   * - port registers, furthest from the mean
+     - 0.17
+     - 0.12
+     - 0.08
+     - r16, whole sign-off
+   * - clock tree path in the timing model, rise, at zero input slew
+     - 1.26 to 2.24
+     - 0.85 to 1.51
+     - 0.61 to 1.08
+     - r16, hand-off views
+
+The specification's limit is 3.0 ns of insertion at the slow corner, and the
+chip balances the clock of every block to that point. We take the mean
+arrival at the block's registers as the point that the chip balances, so at
+r16 the chip's tree has about 1.08 ns to spend in front of ``clk`` at the
+slow corner. The timing models carry the block's tree as minimum and maximum
+clock tree paths, which the chip's tree builder can read in place of a
+figure typed in by hand.
+
+Our own insertion check reads 2.12 ns on r16 at the same latest register
+(``u_vector_queue.g_quarter[3].pin_wdata[38]``), because it times on the
+flow's nominal extraction. Sign-off's 2.29 ns, on the maximum RC of the slow
+corner, is the figure to hold against the 3.0 ns. The clock slew at the
+registers is 78 ps at most at the typical corner (r16, whole sign-off),
+within sign-off's 150 ps.
+
+Port budgets
+============
+
+Every budget counts from the clock at the block's registers, which the chip
+balances to the same point in every block. A west input may therefore arrive
+up to 3.2 ns after the clock edge at the registers, and the block leaves the
+rest of the period to its own logic. The SDC of each mode expresses this
+with a reference pin on every input and output delay, namely the clock pin
+of the register whose arrival is nearest the mean at the slow corner
+(``u_egress.m_axis_tdata[72]`` in r16, at 1.917 ns). The minimum delays are
+0 ns, so the block's hold checks assume that an input does not change before
+the clock edge at its registers, and that a receiver needs its data no
+longer than that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the block (ns)
+     - left inside at 8.0 ns (ns)
+     - worst setup slack, slow (ns)
+     - worst hold slack, fast (ns)
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``
+     - 3.2
+     - 4.8
+     - +1.24
+     - +0.14
+   * - ``s_axis_tready``
+     - 3.6
+     - 4.4
+     - +3.27
+     - +0.24
+   * - ``m_axis_tready``
+     - 5.2
+     - 2.8
+     - +0.53
+     - +0.27
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - 5.2
+     - 2.8
+     - +1.13
+     - +0.17
+   * - ``rst_n``
+     - 3.2
+     - 4.8
+     - +1.91
+     - not checked
+   * - ``scan_mode``, ``scan_en``, ``scan_in``
+     - 3.2
+     - 4.8
+     - +3.12
+     - +0.06
+   * - ``scan_out``
+     - 3.2
+     - 4.8
+     - +2.34
+     - +0.33
+
+The slacks are those of the functional mode in r16's whole sign-off run. For
+an input group the figure is the worst endpoint whose worst path starts at
+that group. The setup uncertainty of 0.25 ns and the 5% OCV derate come out
+of the share left inside. In scan shift every port gets 40% of the 40 ns
+period each way (16 ns), and the worst port slack there is +17.2 ns for
+setup at the slow corner and +0.06 ns for hold at the fast one (r16, whole
+sign-off).
+
+The east edge is the tight one, since the range FFT sits across the die.
+``m_axis_tdata`` leaves the egress register with no logic after it.
+``m_axis_tready`` stops that register in the cycle it arrives. It is the
+worst path of 277 endpoints and keeps +0.53 ns of its 2.8 ns.
+``s_axis_tready`` is driven straight from a register.
+
+Every input, ``clk`` included, is timed as driven by ``sg13g2_buf_4``. The
+outputs are loaded with 10 fF, and the east outputs with 20 fF. Every port
+meets a buffer inside the block before any logic (r16, whole sign-off).
+
+Reset
+=====
+
+``rst_n`` is active low and may be asynchronous at the pin. In the
+functional mode a two-flop synchronizer samples it, so reset is asserted and
+released on clock edges and no output changes between them. It acts two
+cycles after ``rst_n`` falls and releases two cycles after it rises.
+``rst_n`` must stay low for at least 16 cycles with ``clk`` running, which is
+the specification's minimum (Dunkeld-IM interface, Reset). While reset acts,
+``s_axis_tready`` and ``m_axis_tvalid`` are low, so no transfer is accepted
+at either port. After release the ingress drops data beats until a chirp
+start or a configuration beat.
+
+The path from the pin to the synchronizer's first stage is bounded at one
+period with clock latency ignored, and it has no hold check, because the
+synchronizer resolves an edge at any time. r16 meets that bound with
++1.91 ns at the slow corner. From the second stage the synchronized reset
+reaches every register as an asynchronous clear, which sign-off times as
+recovery (+1.35 ns, slow) and removal (+0.48 ns, fast) in r16.
+
+Reset acts asynchronously only in scan mode. With ``scan_mode`` high the
+synchronizer is bypassed, ``rst_n`` clears every register at once and the
+SRAM enables are held off. Sign-off times that clear against ``scan_clk``
+(recovery +17.2 ns at the slow corner, removal +0.45 ns at the fast one,
+r16). In the functional mode the reset is the only crossing that
+sign-off's crossing check found. The check does not search the shift mode.
+
+Scan
+====
+
+The block has full scan with 16 chains. Chain ``n`` runs from
+``scan_in[n]`` to ``scan_out[n]``, and each ``scan_out`` is driven by a
+buffer of its own after the chain's last flop. The chains are stitched by
+location after the first placement, so the order of the flops in each chain
+is the one in the layout netlist. The first stage of the reset synchronizer
+heads chain 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - run
+   * - 0 to 5
+     - 1,113
+     - r16, own scan check
+   * - 6 to 15
+     - 1,112
+     - r16, own scan check
+
+That is 17,798 flops in all. Our scan check shifted 3,000 bits through
+every chain of r16's final netlist at a 40 ns clock (a flush of zeros, a
+leading one, a 0011 pattern and a pseudo-random sequence), and every bit
+came out intact. No test patterns were generated.
+
+Shift runs at 25 MHz, with ``scan_mode`` and ``scan_en`` both high.
+``scan_mode`` is static during test, and both pins are low in function.
+Because the chains are stitched, ``scan_out`` follows the last flop of each
+chain in function too, so the chip should leave it unused outside test. The
+SRAMs are not in any chain, and their wrappers tie the BIST pins off, so no
+memory test can be reached from the ports.
+
+Capture is not timed as a mode of its own, because the requirements name
+only the functional mode and scan shift. A capture cycle, with ``scan_en``
+low, runs the functional paths, and the functional mode times those at 8 ns
+with ``scan_mode`` low. The paths that ``scan_mode`` changes, which are the
+synchronizer's bypass and the held SRAM enables, have no capture timing. A
+tester that captures at the functional period relies on that reasoning, not
+on a timing run.
+
+Power
+=====
+
+VDD and VSS are the block's only supplies. Their pins are the TopMetal1
+straps of the block's grid, which run north-south over the whole height of
+the core (y from 11.12 to 2,959.96 um). The chip's grid reaches them on
+TopMetal2, which belongs to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - placement
+   * - TopMetal1, VSS and VDD
+     - north-south
+     - 2.2
+     - 75.6 for each pair
+     - VSS centre 67.5 um from the core's west edge, VDD 4.2 um east of it (2.0 um apart)
+   * - Metal5 core straps
+     - east-west
+     - 1.6
+     - 37.8
+     - over the rows
+   * - Metal5 SRAM straps
+     - east-west
+     - 1.8
+     - 10.0
+     - over each SRAM, crossing its Metal4 supply pins
+   * - Metal1 rails
+     - east-west
+     - 0.44
+     - row pitch
+     - every row
+
+As the flow draws the grid, that gives 27 pairs, with the first VSS strap at
+x = 77.58 um and the last VDD strap at x = 2,047.38 um. The abstract of r16
+in the hand-off views was drawn before the offset moved. It has 28 pairs
+with the first VSS strap 13.6 um from the core's edge, and the final A-step
+abstract will replace it. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins join VDD
+and their ``VSS!`` pins join VSS inside the block.
+
+Sign-off measured the static drop at the power of the testbench's sustained
+workload, in the functional mode at the typical corner (1.20 V). It takes
+every TopMetal1 strap as an ideal supply, so the chip should connect
+TopMetal2 to every strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power, workload (typical corner)
+     - 122.1 mW
+     - r16, whole sign-off
+   * - of which clock tree
+     - 23.2 mW
+     - r16, whole sign-off
+   * - of which SRAMs
+     - 5.8 mW
+     - r16, whole sign-off
+   * - leakage
+     - 0.04 mW
+     - r16, whole sign-off
+   * - static drop, VDD
+     - 1.39 mV (0.116%)
+     - r16, whole sign-off
+   * - static drop, VSS
+     - 1.39 mV (0.116%)
+     - r16, whole sign-off
+   * - static drop at the timer's default activity (484 mW)
+     - 0.97% VDD, 1.00% VSS
+     - r16, hand-off views
+
+The specification's limit is 2% per rail, which is 24 mV at 1.20 V. The
+chip's drop down to the straps adds to the block's own, because drops add
+across levels, so the chip's share has to be counted on top of these
+figures. The power comes from a simulation without cell delays, so glitch
+power is not included. The figure at default activity assumes 0.1
+transitions a clock at every input, about four times the workload's power,
+and it is pessimistic for that reason.
+
+Fill and density
+================
+
+The standard-cell rows are filled with the kit's fill cells only. The kit's
+decap cells are not used, because they break rule M1.b next to the rails,
+so the block has no decoupling capacitance of its own. No metal fill is
+drawn on any layer. Sign-off ran the kit's main DRC rules on r16 with no
+marker, but it did not check density and did not run the kit's extra rules.
+Metal fill, the density checks and the extra rules are therefore left to
+the chip, over the block as over the rest of the die. The SRAMs were black
+boxes to DRC and LVS.
+
+The range FFT's schedule
+========================
+
+The chip's sequencer schedules the range FFT from the latency between a
+delay-line read and the egress register. The specification allows 24 cycles
+for it without backpressure. The path has a fixed length, because the lanes
+never stall and the projection runs for every snapshot, bypassed or not, so
+the latency does not depend on the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - delay-line read to egress register
+     - 14 cycles for all 5,760 snapshots
+     - own latency check, workload run on the frozen RTL
+   * - ingress acceptance to egress, at full rate with ``m_axis_tready`` high
+     - 7,200 cycles (896 slots and 32 cycles) for every snapshot
+     - r16 whole sign-off, bench check on the RTL
+
+The workload run asserts the same latency on every position, and it passed
+on r16's final netlist in sign-off's gate-level simulation too. At full rate
+a snapshot therefore leaves 57.6 us after it was accepted. Backpressure from
+``m_axis_tready`` comes on top of these figures, as the interface document
+describes (Dunkeld-IM interface, Egress beats). A chirp delivered below full
+rate is released from its TLAST instead, by the rule in the specification
+(Dunkeld-IM specification, Read side).
+
+The B-step
+==========
+
+The B-step is the reliability ECO for AEC-Q100 Grade 1. It tightens hold
+uncertainty to 60 ps and the transition limit to 0.8 ns, by a script that
+works on the routed A-step database. The script only resizes cells and adds
+buffers and hold delays. It may add or resize up to 3% of the instances and
+move up to 1%, and it keeps setup slack at zero or better.
+
+Everything the chip plans around stays as it is in the A-step. The clock
+tree, the SRAMs and their placement, the ports, the pins and their order,
+the outline and the logic function are frozen, so the block is placed the
+same way and its scan chains keep their flops and their order. What changes
+is the netlist, the GDS and the parasitics, and with them the timing models,
+the power and the reports. The antenna figures of a pin can change where its
+port buffer is resized.
+
+The B-step's SDCs are the A-step's with 0.06 ns of hold uncertainty on
+``core_clk`` and ``scan_clk`` and a transition limit of 0.8 ns, and nothing
+else differs. The chip should take the B-step's own models and SDCs for the
+B-step, and drive the block's inputs within 0.8 ns. The B-step's timing, IR
+and ECO figures will be in its run record once it has been run and signed
+off. Until then this section gives no figures for it.
+
+Hand-off views
+==============
+
+Each step is handed over as GDS, LEF abstract, Liberty timing models at the
+slow, typical and fast corners in the functional mode, netlists with and
+without supply pins, SPEF at each corner, SDC for each mode, the pin order,
+and timing and IR reports (Hand-off views). Two points matter for the chip.
+The timing models contain the block's clock tree and its 5% OCV derate, so
+the chip should not derate the block's arcs again. The SRAMs' Liberty gives
+``A_DOUT`` a capacitance limit that a timer reading it in pF takes as zero.
+A chip that times the block flat will see 859 such pins as misses, which
+carry 11.4 fF at most against the intended 64 fF (r16, hand-off views).
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - global-route overflow
+     - Global route leaves 188 overflowing gcell edges on r16, at the south channel mouth under delay line 6 and at the north gap's mouth beside the grid's via columns. The router clears them with no violation, but the target of no overflow before detailed routing is open.
+   * - B-step ECO
+     - Not run and not signed off. Its views, figures and run record are still to come.
+   * - final A-step layout
+     - The views and the figures above are of r16. The final A-step layout, with the grid's offset of 67.5 um, replaces them.
+   * - capture timing
+     - Not timed, as described under Scan.
+   * - density and the kit's extra DRC rules
+     - Not checked in the block, and left to the chip.
+   * - views in a chip-level flow
+     - The abstract and the models have not been read by a chip-level flow, and no flat timing at a top has been compared with the models.
