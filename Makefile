@@ -360,6 +360,8 @@ check-scan:
 check-xprop:
 	@checks/xprop.sh
 
+# Insertion is read at sign-off's maximum RC when the timing stage has run
+check-insertion: export CHECK_SPEF := $(wildcard $(BUILD)/timing/slow.spef)
 check-insertion:
 	$(call layout_check,insertion_delay,$(INSERTION_LAYOUT),insertion)
 
@@ -381,6 +383,6 @@ own-checks:
 # runs/signoff.csv, then the project's own checks on the same layout
 SIGNOFF_OUT := build/signoff_full
 .PHONY: signoff
-signoff: final
+signoff: final views
 	signoff run signoff/$(TOP).toml -j 6 --record --out $(SIGNOFF_OUT)/a_step
 	$(MAKE) --no-print-directory own-checks
