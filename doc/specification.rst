@@ -471,8 +471,9 @@ takes a track on every layer at every rail, so in the channels and gaps,
 where the wires between the SRAMs and the band run, stacks stand only on
 every second pair, on none within 100 um of a gap's edge inside the gaps
 and on none within 350 um of it in the channels. A rail there is fed from
-both ends of a span of at most 605 um. At the channels' current of about
-0.09 uA for each micron of row that costs about 1 mV.
+both ends of a span of at most 605 um. That moves the worst static drop into
+the channels: sign-off's IR check read 6.4 mV (0.54%) on r20 at the
+workload's power, against 1.4 mV on r16, within the limit of 2%.
 
 Cell count
 ==========

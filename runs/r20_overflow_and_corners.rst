@@ -69,10 +69,14 @@ r20     0       5       0       0       0
 ======  ======  ======  ======  ======  ======
 
 A rail in a channel is now fed from both ends of a span of at most 605 um.
-At the channels' current, about 0.09 uA a micron of row, that drops about
-1 mV. The power grid check found every shape of VDD and VSS connected on each
-run, and sign-off's IR check of the rebuilt layout has the final word
-(A-step sign-off record).
+That is the price of the fix: sign-off's IR check on r20 (build/signoff_ir_r20)
+read the worst static drop at the workload's power as 6.3 mV (0.53%) on VDD
+and 6.4 mV (0.54%) on VSS, both in the south channel under delay lines 6 and
+7 (at (684, 484) and (1,550, 465) um), against 1.4 mV (0.12%) on r16. The
+limit is 2%. With the timer's default activity (484 mW,
+four times the workload's power) the hand-off views' IR report reads 96 mV
+at its worst point, in the north channel under delay line 2. The power grid check found every shape of VDD and VSS connected on
+each run.
 
 What is left on r20 are five Metal2 edges, one or two tracks over, all in the
 row of gcells right under the descriptor and covariance SRAMs at the north
