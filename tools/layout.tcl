@@ -29,3 +29,10 @@ proc repair_on_extraction {rules setup_margin hold_margin slew_margin drc_report
     -design_args [list -slew_margin $slew_margin -cap_margin 10 -case_ports] \
     -route_args [list -output_drc $drc_report]
 }
+
+# Setup repair that keeps the logic and the placement: sizing and buffering
+# only, with no cell moved and the clock tree left as it is
+proc repair_setup_in_place {margin} {
+  repair_timing -setup -setup_margin $margin -sequence "size,buffer" -skip_pin_swap -skip_gate_cloning \
+    -skip_last_gasp -skip_cell_moves -skip_remap -copy_registers off
+}
