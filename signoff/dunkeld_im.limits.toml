@@ -68,3 +68,11 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_cycles_per_snapshot"
 max = 8.0
+
+# Outline at RTL freeze: 2.34 mm2 of scan-inserted cells and 1.50 mm2 of
+# SRAMs at 62% utilization, height 1.4 times width, give a die of
+# 2,125.0 by 2,971.1 um (6,313,000 um2); the bound leaves 0.3% for rounding
+# to the site and row grid.
+[[goal]]
+figure = "die_area_um2"
+max = 6330000
