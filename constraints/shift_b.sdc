@@ -1,0 +1,6 @@
+# Scan shift mode of the B-step: the A-step constraints with the B-step's hold and transition margins
+
+source constraints/shift.sdc
+
+set_clock_uncertainty -hold 0.06 [get_clocks scan_clk]
+set_max_transition 0.8 [current_design]
