@@ -207,3 +207,66 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	test -z "$$failed" || (echo "own checks failed:$$failed"; exit 1)
+
+# B-step reliability ECO, a script on the routed A-step database. ASTEP_ODB
+# can name a copy of an A-step layout, which is then taken as it is.
+ASTEP_ODB ?= $(BUILD)/route.odb
+BSTEP_DIR := build/bstep
+BSTEP_SDC_FILES := constraints/func_b.sdc constraints/shift_b.sdc $(SDC_FILES)
+BSTEP_SCRIPTS := flow/setup.tcl flow/routing.tcl tools/layout.tcl eco/bstep_setup.tcl
+BSTEP_TIMING := $(foreach layout,astep eco,$(foreach mode,func shift,$(BSTEP_DIR)/timing_$(layout)_$(mode).log))
+
+.PHONY: bstep check-sram-origin
+bstep: $(BSTEP_DIR)/final/$(TOP).gds $(BSTEP_DIR)/eco_report.txt
+
+# Parasitics of the A-step layout at sign-off's corners
+$(BSTEP_DIR)/astep.sum: $(ASTEP_ODB) FORCE
+	$(call content_sum,$(ASTEP_ODB) $(BSTEP_SCRIPTS) eco/bstep_extract.tcl,$(LAYOUT_SETTINGS))
+$(BSTEP_DIR)/astep_slow.spef: $(BSTEP_DIR)/astep.sum
+	BSTEP_LAYOUT=$(ASTEP_ODB) BSTEP_SPEF=$(BSTEP_DIR)/astep $(PNR_CMD) -log $(BSTEP_DIR)/astep.log eco/bstep_extract.tcl \
+	  > /dev/null || (tail -30 $(BSTEP_DIR)/astep.log; exit 1)
+
+# The ECO itself: repair, legalization and routing
+$(BSTEP_DIR)/eco.sum: $(BSTEP_DIR)/astep_slow.spef FORCE
+	$(call content_sum,$(BSTEP_DIR)/astep.sum $(BSTEP_SCRIPTS) eco/bstep.tcl $(BSTEP_SDC_FILES),$(LAYOUT_SETTINGS))
+$(BSTEP_DIR)/eco.odb: $(BSTEP_DIR)/eco.sum
+	BSTEP_INPUT=$(ASTEP_ODB) BSTEP_DIR=$(BSTEP_DIR) $(PNR_CMD) -log $(BSTEP_DIR)/eco.log eco/bstep.tcl \
+	  > /dev/null || (tail -30 $(BSTEP_DIR)/eco.log; exit 1)
+
+$(BSTEP_DIR)/eco_slow.spef: $(BSTEP_DIR)/eco.odb eco/bstep_extract.tcl
+	BSTEP_LAYOUT=$(BSTEP_DIR)/eco.odb BSTEP_SPEF=$(BSTEP_DIR)/eco $(PNR_CMD) -log $(BSTEP_DIR)/eco_extract.log eco/bstep_extract.tcl \
+	  > /dev/null || (tail -30 $(BSTEP_DIR)/eco_extract.log; exit 1)
+
+# Timing of each mode before and after the ECO
+$(BSTEP_DIR)/timing_astep_%.log: $(BSTEP_DIR)/astep_slow.spef eco/bstep_report.tcl $(BSTEP_SDC_FILES)
+	BSTEP_LAYOUT=$(ASTEP_ODB) BSTEP_SPEF=$(BSTEP_DIR)/astep BSTEP_MODE=$* BSTEP_LABEL=before BSTEP_DIR=$(BSTEP_DIR) \
+	  $(PNR_CMD) -log $@.tmp eco/bstep_report.tcl > /dev/null || (tail -30 $@.tmp; exit 1)
+	mv $@.tmp $@
+$(BSTEP_DIR)/timing_eco_%.log: $(BSTEP_DIR)/eco_slow.spef eco/bstep_report.tcl $(BSTEP_SDC_FILES)
+	BSTEP_LAYOUT=$(BSTEP_DIR)/eco.odb BSTEP_SPEF=$(BSTEP_DIR)/eco BSTEP_MODE=$* BSTEP_LABEL=after BSTEP_DIR=$(BSTEP_DIR) \
+	  $(PNR_CMD) -log $@.tmp eco/bstep_report.tcl > /dev/null || (tail -30 $@.tmp; exit 1)
+	mv $@.tmp $@
+
+# ECO report: the counts, then each mode and corner before and after
+$(BSTEP_DIR)/eco_report.txt: $(BSTEP_DIR)/eco.odb $(BSTEP_TIMING)
+	@{ grep -h '^bstep counts' $(BSTEP_DIR)/eco_counts.txt; grep -h '^bstep \(before\|after\) ' $(BSTEP_TIMING); } > $@.tmp
+	@test $$(grep -c '^bstep counts' $@.tmp) -eq 4 && test $$(grep -c '^bstep \(before\|after\) ' $@.tmp) -eq 8 \
+	  || (echo "bstep: FAIL the ECO report lacks counts or timing lines"; exit 1)
+	@mv $@.tmp $@
+	@cat $@
+
+# Final DEF and netlist, and the GDS merged as for the A-step
+$(BSTEP_DIR)/final.sum: $(BSTEP_DIR)/eco.odb FORCE
+	$(call content_sum,$(BSTEP_DIR)/eco.sum $(BSTEP_SCRIPTS) eco/bstep_final.tcl flow/gds_merge.py $(KIT_GDS),$(LAYOUT_SETTINGS))
+$(BSTEP_DIR)/final/$(TOP).gds: $(BSTEP_DIR)/final.sum
+	BSTEP_DIR=$(BSTEP_DIR) $(PNR_CMD) -log $(BSTEP_DIR)/final.log eco/bstep_final.tcl > /dev/null || (tail -30 $(BSTEP_DIR)/final.log; exit 1)
+	$(PYTHON_EXE) flow/gds_merge.py --def $(BSTEP_DIR)/final/$(TOP).def --top $(TOP) --out $@.tmp \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(KIT_GDS) --map $(PLATFORM_DIR)/sg13g2.map > $(BSTEP_DIR)/gds.log 2>&1 \
+	  || (tail -20 $(BSTEP_DIR)/gds.log; exit 1)
+	mv $@.tmp $@
+
+# Every SRAM of the B-step layout keeps its A-step origin and orientation
+BSTEP_START ?= $(BSTEP_DIR)/astep.def
+BSTEP_LAYOUT ?= $(BSTEP_DIR)/final/$(TOP).def
+check-sram-origin:
+	@python3 checks/sram_origin.py --start $(BSTEP_START) --layout $(BSTEP_LAYOUT) --macros $(SRAMS)
