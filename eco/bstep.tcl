@@ -176,32 +176,36 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     if {[llength $driver] != 1} continue
     dict set drivers [get_full_name [get_cells -of_objects $driver]] $net
   }
-  set resized 0
-  set kept 0
+  set outcomes [dict create resized 0 frozen 0 "no larger size" 0 "no room" 0 "no size enough" 0]
   dict for {name net} $drivers {
     set inst [$block findInst $name]
-    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      dict incr outcomes frozen
+      continue
+    }
     set master [[$inst getMaster] getName]
-    set mended 0
-    foreach size [larger_sizes $master] {
+    set sizes [larger_sizes $master]
+    set outcome [expr {[llength $sizes] ? "no size enough" : "no larger size"}]
+    foreach size $sizes {
       set width [[[ord::get_db] findMaster $size] getWidth]
-      if {![claim_room $inst $width]} break
+      if {![claim_room $inst $width]} {
+        set outcome "no room"
+        break
+      }
       replace_cell [get_cells $name] $size
       if {[net_slew $net] <= $slew_aim} {
-        set mended 1
+        set outcome resized
         break
       }
     }
-    if {$mended} {
-      incr resized
-    } else {
+    if {$outcome ne "resized"} {
       replace_cell [get_cells $name] $master
       set box [$inst getBBox]
       set extent($inst) [list [$box xMin] [$box xMax]]
-      incr kept
     }
+    dict incr outcomes $outcome
   }
-  puts "bstep: resize pass $pass, [dict size $drivers] drivers, $resized resized, $kept left to buffering"
+  puts "bstep: resize pass $pass, [dict size $drivers] drivers: [join [lmap {key count} $outcomes {format "%d %s" $count $key}] ", "]"
 }
 report_bstep_timing resized func
 
