@@ -218,46 +218,60 @@ BSTEP_TIMING := $(foreach layout,astep eco,$(foreach mode,func shift,$(BSTEP_DIR
 
 .PHONY: bstep check-sram-origin
 bstep: $(BSTEP_DIR)/final/$(TOP).gds $(BSTEP_DIR)/eco_report.txt
+.SECONDARY: $(foreach round,1 2 3,$(BSTEP_DIR)/eco$(round).odb $(BSTEP_DIR)/eco$(round)_slow.spef)
 
-# Parasitics of the A-step layout at sign-off's corners
+# DEF and parasitics at sign-off's corners of the A-step layout and of each
+# round's result
 $(BSTEP_DIR)/astep.sum: $(ASTEP_ODB) FORCE
 	$(call content_sum,$(ASTEP_ODB) $(BSTEP_SCRIPTS) eco/bstep_extract.tcl,$(LAYOUT_SETTINGS))
 $(BSTEP_DIR)/astep_slow.spef: $(BSTEP_DIR)/astep.sum
 	BSTEP_LAYOUT=$(ASTEP_ODB) BSTEP_SPEF=$(BSTEP_DIR)/astep $(PNR_CMD) -log $(BSTEP_DIR)/astep.log eco/bstep_extract.tcl \
 	  > /dev/null || (tail -30 $(BSTEP_DIR)/astep.log; exit 1)
+$(BSTEP_DIR)/eco%_slow.spef: $(BSTEP_DIR)/eco%.odb eco/bstep_extract.tcl
+	BSTEP_LAYOUT=$< BSTEP_SPEF=$(BSTEP_DIR)/eco$* $(PNR_CMD) -log $(BSTEP_DIR)/eco$*_extract.log eco/bstep_extract.tcl \
+	  > /dev/null || (tail -30 $(BSTEP_DIR)/eco$*_extract.log; exit 1)
 
-# The ECO itself: repair, legalization and routing
-$(BSTEP_DIR)/eco.sum: $(BSTEP_DIR)/astep_slow.spef FORCE
+# Three rounds of repair, legalization and routing: the second mends what
+# the first one's routes left, on their extraction, and the third hold in
+# scan shift
+$(BSTEP_DIR)/eco1.sum: $(BSTEP_DIR)/astep_slow.spef FORCE
 	$(call content_sum,$(BSTEP_DIR)/astep.sum $(BSTEP_SCRIPTS) eco/bstep.tcl $(BSTEP_SDC_FILES),$(LAYOUT_SETTINGS))
-$(BSTEP_DIR)/eco.odb: $(BSTEP_DIR)/eco.sum
-	BSTEP_INPUT=$(ASTEP_ODB) BSTEP_DIR=$(BSTEP_DIR) $(PNR_CMD) -log $(BSTEP_DIR)/eco.log eco/bstep.tcl \
-	  > /dev/null || (tail -30 $(BSTEP_DIR)/eco.log; exit 1)
-
-$(BSTEP_DIR)/eco_slow.spef: $(BSTEP_DIR)/eco.odb eco/bstep_extract.tcl
-	BSTEP_LAYOUT=$(BSTEP_DIR)/eco.odb BSTEP_SPEF=$(BSTEP_DIR)/eco $(PNR_CMD) -log $(BSTEP_DIR)/eco_extract.log eco/bstep_extract.tcl \
-	  > /dev/null || (tail -30 $(BSTEP_DIR)/eco_extract.log; exit 1)
+$(BSTEP_DIR)/eco1.odb: $(BSTEP_DIR)/eco1.sum
+	BSTEP_INPUT=$(ASTEP_ODB) BSTEP_SPEF=$(BSTEP_DIR)/astep BSTEP_OUTPUT=$@ BSTEP_ROUND=1 BSTEP_MODE=func BSTEP_DIR=$(BSTEP_DIR) \
+	  $(PNR_CMD) -log $(BSTEP_DIR)/eco1.log eco/bstep.tcl > /dev/null || (tail -30 $(BSTEP_DIR)/eco1.log; exit 1)
+$(BSTEP_DIR)/eco2.odb: $(BSTEP_DIR)/eco1_slow.spef
+	BSTEP_INPUT=$(BSTEP_DIR)/eco1.odb BSTEP_SPEF=$(BSTEP_DIR)/eco1 BSTEP_OUTPUT=$@ BSTEP_ROUND=2 BSTEP_MODE=func BSTEP_DIR=$(BSTEP_DIR) \
+	  $(PNR_CMD) -log $(BSTEP_DIR)/eco2.log eco/bstep.tcl > /dev/null || (tail -30 $(BSTEP_DIR)/eco2.log; exit 1)
+$(BSTEP_DIR)/eco3.odb: $(BSTEP_DIR)/eco2_slow.spef
+	BSTEP_INPUT=$(BSTEP_DIR)/eco2.odb BSTEP_SPEF=$(BSTEP_DIR)/eco2 BSTEP_OUTPUT=$@ BSTEP_ROUND=3 BSTEP_MODE=shift BSTEP_DIR=$(BSTEP_DIR) \
+	  $(PNR_CMD) -log $(BSTEP_DIR)/eco3.log eco/bstep.tcl > /dev/null || (tail -30 $(BSTEP_DIR)/eco3.log; exit 1)
 
 # Timing of each mode before and after the ECO
 $(BSTEP_DIR)/timing_astep_%.log: $(BSTEP_DIR)/astep_slow.spef eco/bstep_report.tcl $(BSTEP_SDC_FILES)
 	BSTEP_LAYOUT=$(ASTEP_ODB) BSTEP_SPEF=$(BSTEP_DIR)/astep BSTEP_MODE=$* BSTEP_LABEL=before BSTEP_DIR=$(BSTEP_DIR) \
 	  $(PNR_CMD) -log $@.tmp eco/bstep_report.tcl > /dev/null || (tail -30 $@.tmp; exit 1)
 	mv $@.tmp $@
-$(BSTEP_DIR)/timing_eco_%.log: $(BSTEP_DIR)/eco_slow.spef eco/bstep_report.tcl $(BSTEP_SDC_FILES)
-	BSTEP_LAYOUT=$(BSTEP_DIR)/eco.odb BSTEP_SPEF=$(BSTEP_DIR)/eco BSTEP_MODE=$* BSTEP_LABEL=after BSTEP_DIR=$(BSTEP_DIR) \
+$(BSTEP_DIR)/timing_eco_%.log: $(BSTEP_DIR)/eco3_slow.spef eco/bstep_report.tcl $(BSTEP_SDC_FILES)
+	BSTEP_LAYOUT=$(BSTEP_DIR)/eco3.odb BSTEP_SPEF=$(BSTEP_DIR)/eco3 BSTEP_MODE=$* BSTEP_LABEL=after BSTEP_DIR=$(BSTEP_DIR) \
 	  $(PNR_CMD) -log $@.tmp eco/bstep_report.tcl > /dev/null || (tail -30 $@.tmp; exit 1)
 	mv $@.tmp $@
 
-# ECO report: the counts, then each mode and corner before and after
-$(BSTEP_DIR)/eco_report.txt: $(BSTEP_DIR)/eco.odb $(BSTEP_TIMING)
-	@{ grep -h '^bstep counts' $(BSTEP_DIR)/eco_counts.txt; grep -h '^bstep \(before\|after\) ' $(BSTEP_TIMING); } > $@.tmp
-	@test $$(grep -c '^bstep counts' $@.tmp) -eq 4 && test $$(grep -c '^bstep \(before\|after\) ' $@.tmp) -eq 8 \
+# ECO report: the counts against the A-step, then each mode and corner
+# before and after
+$(BSTEP_DIR)/eco_report.txt: $(BSTEP_DIR)/final/$(TOP).gds eco/bstep_compare.py $(BSTEP_TIMING)
+	@python3 eco/bstep_compare.py --start $(BSTEP_DIR)/astep.def --final $(BSTEP_DIR)/final/$(TOP).def --fill sg13g2_fill_ \
+	  > $@.tmp || (cat $@.tmp; exit 1)
+	@grep -h '^bstep round [123]: \(nothing\|[0-9]* added\)' $(foreach round,1 2 3,$(BSTEP_DIR)/eco$(round).log) >> $@.tmp
+	@grep -h '^bstep \(before\|after\) ' $(BSTEP_TIMING) >> $@.tmp
+	@test $$(grep -c '^bstep counts' $@.tmp) -eq 4 && test $$(grep -c '^bstep round' $@.tmp) -eq 3 \
+	  && test $$(grep -c '^bstep \(before\|after\) ' $@.tmp) -eq 8 \
 	  || (echo "bstep: FAIL the ECO report lacks counts or timing lines"; exit 1)
 	@mv $@.tmp $@
 	@cat $@
 
 # Final DEF and netlist, and the GDS merged as for the A-step
-$(BSTEP_DIR)/final.sum: $(BSTEP_DIR)/eco.odb FORCE
-	$(call content_sum,$(BSTEP_DIR)/eco.sum $(BSTEP_SCRIPTS) eco/bstep_final.tcl flow/gds_merge.py $(KIT_GDS),$(LAYOUT_SETTINGS))
+$(BSTEP_DIR)/final.sum: $(BSTEP_DIR)/eco3.odb FORCE
+	$(call content_sum,$(BSTEP_DIR)/eco1.sum $(BSTEP_SCRIPTS) eco/bstep_final.tcl flow/gds_merge.py $(KIT_GDS),$(LAYOUT_SETTINGS))
 $(BSTEP_DIR)/final/$(TOP).gds: $(BSTEP_DIR)/final.sum
 	BSTEP_DIR=$(BSTEP_DIR) $(PNR_CMD) -log $(BSTEP_DIR)/final.log eco/bstep_final.tcl > /dev/null || (tail -30 $(BSTEP_DIR)/final.log; exit 1)
 	$(PYTHON_EXE) flow/gds_merge.py --def $(BSTEP_DIR)/final/$(TOP).def --top $(TOP) --out $@.tmp \

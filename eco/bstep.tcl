@@ -1,20 +1,27 @@
-# B-step ECO on the routed A-step database
+# One round of the B-step ECO on a routed database. The first round mends
+# the A-step under the functional constraints, the second what the new
+# routes left over limits, and the third hold that only scan shift has. A
+# round copies its input where nothing is left to mend.
 
 source eco/bstep_setup.tcl
 read_db $::env(BSTEP_INPUT)
-read_corner_parasitics $::env(BSTEP_DIR)/astep
+read_corner_parasitics $::env(BSTEP_SPEF)
 source flow/routing.tcl
+set round $::env(BSTEP_ROUND)
+set mode $::env(BSTEP_MODE)
 
-# The layout as read, for the frozen check
-write_def $::env(BSTEP_DIR)/astep.def
-
-# The functional constraints of the B-step, with scan_en and scan_mode freed
-# as the A-step flow frees them, so that repair sees the slew of their nets.
-# Scan paths are then timed at the core clock too, which covers hold in shift.
+# In function, scan_en and scan_mode are freed as the A-step flow frees them,
+# so that repair sees the slew of their nets, and scan paths are then timed at
+# the core clock too. The path from rst_n through the synchronizer's bypass
+# exists in shift alone, which is read as sign-off reads it.
 set ::clock_tree_built 1
-read_sdc constraints/func_b.sdc
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set_false_path -from [get_ports {scan_en scan_mode rst_n}]
+if {$mode eq "func"} {
+  read_sdc constraints/func_b.sdc
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_false_path -from [get_ports {scan_en scan_mode rst_n}]
+} else {
+  read_sdc constraints/${mode}_b.sdc
+}
 set_propagated_clock [all_clocks]
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn* sg13g2_einvn*
@@ -39,15 +46,24 @@ foreach net [$block getNets] {
   }
 }
 
-# Cells of the A-step, by name: master, origin, orientation and status
+# Hold is mended to 10 ps over the 60 ps uncertainty, which covers the
+# difference to sign-off's extraction at the fast corner
+set hold_margin 0.01
+report_bstep_timing round${round}_before $mode
+if {[sta::max_slew_violation_count] == 0 && [worst_slack -min] >= $hold_margin && [worst_slack -max] >= 0} {
+  puts "bstep round $round: nothing to mend"
+  file copy -force $::env(BSTEP_INPUT) $::env(BSTEP_OUTPUT)
+  exit
+}
+
+# Cells of the input, by name: master, location, orientation and status
 remove_fillers
 set start [dict create]
 foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] \
+  dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
     [$inst getOrient] [$inst getPlacementStatus]]
 }
-puts [format "bstep: A-step %d instances without fill, %d clock tree cells" [dict size $start] $clock_cells]
-report_bstep_timing before_repair func
+puts [format "bstep round %d: %d instances without fill, %d clock tree cells" $round [dict size $start] $clock_cells]
 
 # Room along the rows, so that a cell is resized only where it fits in
 # place. A resized cell that has to move far leaves long wires behind it: in
@@ -205,18 +221,16 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     dict incr outcomes $outcome
   }
-  puts "bstep: resize pass $pass, [dict size $drivers] drivers: [join [lmap {key count} $outcomes {format "%d %s" $count $key}] ", "]"
+  puts "bstep round $round: resize pass $pass, [dict size $drivers] drivers: [join [lmap {key count} $outcomes {format "%d %s" $count $key}] ", "]"
 }
-report_bstep_timing resized func
+report_bstep_timing round${round}_resized $mode
 
 # Buffering where no size reached the limit
 repair_design -slew_margin 5
-report_bstep_timing buffered func
+report_bstep_timing round${round}_buffered $mode
 
 # Hold at the B-step's 60 ps on both corners, with a delay cell in front of
-# each endpoint that misses. The 10 ps margin covers the difference to
-# sign-off's extraction at the fast corner.
-set hold_margin 0.01
+# each endpoint that misses
 set hold_cells 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set endpoints {}
@@ -227,12 +241,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   foreach endpoint [lsort -unique $endpoints] {
     set pin [get_pins -quiet $endpoint]
     if {$pin eq ""} {
-      puts "bstep: hold at port $endpoint left"
+      puts "bstep round $round: hold at port $endpoint left"
       continue
     }
     set setup [get_property $pin slack_max]
     if {$setup < 0.3} {
-      puts "bstep: hold at $endpoint left, setup slack [format %.3f $setup] ns"
+      puts "bstep round $round: hold at $endpoint left, setup slack [format %.3f $setup] ns"
       continue
     }
     lassign [[$block findITerm $endpoint] getAvgXY] found x y
@@ -241,19 +255,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     incr hold_cells
   }
 }
-puts "bstep: $hold_cells hold delay cells"
-report_bstep_timing hold func
+puts "bstep round $round: $hold_cells hold delay cells"
+report_bstep_timing round${round}_hold $mode
 
 # Setup in both corners, by sizing and buffering in place
 if {[worst_slack -max] < 0} {
   repair_setup_in_place 0
-  report_bstep_timing setup func
+  report_bstep_timing round${round}_setup $mode
 }
 
-# Cells kept from the A-step are locked while new and resized cells are
+# Cells kept from the input are locked while new and resized cells are
 # legalized, so only these move. Repair can shift a neighbour to make room,
-# also for a size it takes back, so kept cells return to their A-step place
-# first.
+# also for a size it takes back, so kept cells return to their place first.
 set changed {}
 set locked {}
 set returned 0
@@ -261,9 +274,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
     lassign [dict get $start $name] master x y orient status
-    if {[list {*}[$inst getOrigin] [$inst getOrient]] ne [list $x $y $orient]} {
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
       $inst setOrient $orient
-      $inst setOrigin $x $y
+      $inst setLocation $x $y
       incr returned
     }
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -275,7 +288,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "bstep: $returned kept cells returned to their A-step place"
+puts "bstep round $round: $returned kept cells returned to their place"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -288,14 +301,14 @@ foreach inst $changed {
 }
 check_placement
 
-# Cells added, resized and moved against the A-step. A moved cell is one
-# of the A-step whose origin or orientation changed, resized or not.
+# Cells added, resized and moved in this round. A moved cell is one of the
+# input whose location or orientation changed, resized or not.
 set added 0
 set resized 0
 set moved 0
 set moved_resized 0
 set reroute [dict create]
-set moves [open $::env(BSTEP_DIR)/eco_moved.txt w]
+set moves [open $::env(BSTEP_DIR)/eco${round}_moved.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start $name]} {
@@ -303,7 +316,7 @@ foreach inst [$block getInsts] {
   } else {
     lassign [dict get $start $name] master x y orient status
     set resize [expr {$master ne [[$inst getMaster] getName]}]
-    lassign [$inst getOrigin] new_x new_y
+    lassign [$inst getLocation] new_x new_y
     set move [expr {[list $x $y $orient] ne [list $new_x $new_y [$inst getOrient]]}]
     incr resized $resize
     if {$move} {
@@ -336,7 +349,7 @@ dict for {name net} $reroute {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $::env(BSTEP_DIR)/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(BSTEP_DIR)/eco${round}_congestion.rpt
 
 # Nets that detailed routing wires again, also those whose wires a repair took
 set unwired 0
@@ -350,26 +363,19 @@ foreach net [$block getNets] {
 filler_placement $fillers
 global_connect
 check_placement
-detailed_route -output_drc $::env(BSTEP_DIR)/eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(BSTEP_DIR)/eco${round}_drc.rpt -verbose 1
 
 set antennas [check_antennas]
 if {$antennas > 0} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
   global_connect
-  detailed_route -output_drc $::env(BSTEP_DIR)/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(BSTEP_DIR)/eco${round}_drc.rpt -verbose 1
   check_antennas
 }
 
-# Counts for the ECO report; the limits are 3% and 1% of the A-step's instances
-set instances [dict size $start]
-set report [open $::env(BSTEP_DIR)/eco_counts.txt w]
-puts $report [format "bstep counts: A-step %d instances without fill" $instances]
-puts $report [format "bstep counts: %d added, %d resized, %d together (%.2f%% of the A-step, limit 3%%)" \
-  $added $resized [expr {$added + $resized}] [expr {100.0 * ($added + $resized) / $instances}]]
-puts $report [format "bstep counts: %d moved, %d of them resized (%.2f%% of the A-step, limit 1%%), %d removed" \
-  $moved $moved_resized [expr {100.0 * $moved / $instances}] $removed]
-puts $report [format "bstep counts: %d nets with changed or moved pins, %d nets without wires before detailed routing" \
-  [dict size $reroute] $unwired]
-close $report
+puts [format "bstep round %d: %d added, %d resized, %d moved (%d of them resized), %d removed" \
+  $round $added $resized $moved $moved_resized $removed]
+puts [format "bstep round %d: %d nets with changed or moved pins, %d nets without wires before detailed routing" \
+  $round [dict size $reroute] $unwired]
 
-write_db $::env(BSTEP_DIR)/eco.odb
+write_db $::env(BSTEP_OUTPUT)
