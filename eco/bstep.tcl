@@ -53,6 +53,7 @@ report_bstep_timing round${round}_before $mode
 if {[sta::max_slew_violation_count] == 0 && [worst_slack -min] >= $hold_margin && [worst_slack -max] >= 0} {
   puts "bstep round $round: nothing to mend"
   file copy -force $::env(BSTEP_INPUT) $::env(BSTEP_OUTPUT)
+  file mtime $::env(BSTEP_OUTPUT) [clock seconds]
   exit
 }
 
