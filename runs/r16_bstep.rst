@@ -112,6 +112,12 @@ better than sign-off's, which the ECO's 10 ps hold margin covers. The
 script's counts of cells are sign-off's. It finds two more nets with other
 wires than sign-off does.
 
+A second run, ``--only routing,antenna`` on the same copy, passed both
+checks: the router's checker found no violation, no net was open or shorted,
+and no net broke an antenna rule (routing 6 of 6 items, 2,008 s, antenna 1
+of 1). Not run on this layout: DRC, LVS, equivalence, gate-level simulation,
+IR drop and the other checks of a whole sign-off run.
+
 The same script on r8
 ---------------------
 
@@ -135,6 +141,3 @@ After the first round, one long net rerouted from a resized inverter read
 delay cell in front of ``u_reset_sync.sync_first``, whose hold from
 ``rst_n`` in scan shift was 5 ps at the fast corner. Sign-off was not run on
 the r8 result, which is not a release candidate.
-
-Not run on this layout: routing, antenna, DRC, LVS, equivalence, gate-level
-simulation, IR drop and the other checks of a whole sign-off run.
