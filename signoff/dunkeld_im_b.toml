@@ -86,3 +86,20 @@ workload = "test=workload"
 # and every run prints that they were left out.
 [decks]
 extra_rules = false
+
+# Hand-off views of the B-step: the committed ones equal those just built
+[[rebuilt]]
+committed = "views/b_step/*.lef"
+built = "build/views/b_step/*.lef"
+
+[[rebuilt]]
+committed = "views/b_step/*.lib"
+built = "build/views/b_step/*.lib"
+
+[[rebuilt]]
+committed = "views/b_step/*.sdc"
+built = "build/views/b_step/*.sdc"
+
+[[rebuilt]]
+committed = "views/b_step/*.txt"
+built = "build/views/b_step/*.txt"
