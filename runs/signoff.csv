@@ -6,16 +6,16 @@ dunkeld_im,bench_egress_last_ns,426544
 dunkeld_im,bench_latency_cycles,7200
 dunkeld_im,bench_longest_ingress_stall_cycles,1383
 dunkeld_im,bench_most_beats_held,1029
-dunkeld_im,cell_area_um2,2.64352e+06
+dunkeld_im,cell_area_um2,2.63042e+06
 dunkeld_im,core_area_um2,6.20579e+06
 dunkeld_im,die_area_um2,6.31343e+06
 dunkeld_im,excepted_endpoints,4
 dunkeld_im,exceptions,6
-dunkeld_im,hold_slack_ns,0.043328
+dunkeld_im,hold_slack_ns,0.048806
 dunkeld_im,max_delays_ns,8
 dunkeld_im,period_ns,8
-dunkeld_im,power_mw,122.064
-dunkeld_im,setup_slack_ns,0.07427
+dunkeld_im,power_mw,121.833
+dunkeld_im,setup_slack_ns,0.069686
 dunkeld_im,synth_cells,146322
 dunkeld_im,timed_endpoints,81223
-dunkeld_im,wire_length_um,1.20813e+07
+dunkeld_im,wire_length_um,1.20146e+07
