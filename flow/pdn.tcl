@@ -51,8 +51,9 @@ pdngen
 # r16's global route overflowed at exactly these columns in the south
 # channel under delay line 6 and in the north vector channel, and r17 and
 # r18 still at the pairs nearest the mouths, where the channels' wires
-# gather. A rail there is fed from both ends of a 605 um span, which drops
-# about 1 mV at the channels' current.
+# gather. A rail there is fed from both ends of a span of up to 605 um,
+# which put r20's worst static drop in the channels: 6.4 mV at the workload
+# against 1.4 mV on r16, within the 2% limit.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set kept_areas {}
