@@ -63,6 +63,7 @@ r19    2026-12-23  global route         +0.23     0.00        +0.07      21
 r20    2026-12-23  global route         +0.27     0.00        +0.08      5
 r20    2026-12-23  detailed route       +0.02     0.00        +0.03                0      2.63
 r20    2026-12-23  sign-off slack       +0.07     0.00        +0.05                       2.63
+r20    2026-12-23  sign-off, whole      +0.07     0.00        +0.05                0      2.63
 r21    2026-12-23  global route         +0.26     0.00        +0.09      9
 r21    2026-12-23  detailed route       +0.05     0.00        +0.05                0
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
