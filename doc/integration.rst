@@ -10,17 +10,19 @@ chip places it as a hard block from its abstract, its timing models and its
 constraints. What happens at the ports cycle by cycle is specified in the
 interface document (Dunkeld-IM interface).
 
-Most figures here come from the routed layout r16, whose whole sign-off run
-passed, or from the hand-off views built from it. The final A-step layout
-will replace them, and every figure names the run it came from. Clock
-latency, skew, slack, IR drop and power will move with that layout, while the
-outline, the pins and the budgets are fixed.
+The figures here are of the final A-step layout r20, which was rebuilt from
+a clean checkout and whose whole sign-off run passed. Each figure names the
+run it came from: the whole sign-off run (r20, whole sign-off), the
+project's own checks of the targets that sign-off does not measure (r20, own
+check), or the hand-off views in the repository (r20, hand-off views). The
+outline, the pins and the budgets are the same in the B-step.
 
 Outline and pins
 ================
 
-The block is a rectangle of 2,124.96 by 2,971.08 um (r16 abstract), with the
-core 10.08 um inside the west and east edges. The outline is held by a
+The block is a rectangle of 2,124.96 by 2,971.08 um (r20 abstract), with the
+core 10.08 um inside the west and east edges and 11.34 um inside the south
+and north edges. The outline is held by a
 sign-off goal from the RTL freeze, so it does not change with later layouts.
 Every signal pin is 0.2 by 0.72 um at the die edge. The AXI buses sit on
 Metal3 along the centre band at a pitch of 1.68 um, and the south pins sit on
@@ -179,45 +181,55 @@ with their test enable on ``scan_en``, so they are held open during shift.
      - fast
      - run
    * - mean
-     - 1.92
-     - 1.25
-     - 0.86
-     - r16, whole sign-off
+     - 1.83
+     - 1.17
+     - 0.80
+     - r20, whole sign-off
    * - earliest to latest
-     - 1.82 to 2.29
-     - 1.17 to 1.54
-     - 0.80 to 1.10
-     - r16, whole sign-off
+     - 1.67 to 2.15
+     - 1.08 to 1.43
+     - 0.73 to 1.02
+     - r20, whole sign-off
    * - skew across the tree
-     - 0.47
-     - 0.37
-     - 0.30
-     - r16, whole sign-off
+     - 0.48
+     - 0.35
+     - 0.28
+     - r20, whole sign-off
    * - port registers, furthest from the mean
      - 0.17
-     - 0.12
+     - 0.17
+     - 0.17
+     - r20, whole sign-off
+   * - AXI port registers, furthest from the mean
+     - 0.14
      - 0.08
-     - r16, whole sign-off
+     - 0.05
+     - r20, whole sign-off
    * - clock tree path in the timing model, rise, at zero input slew
-     - 1.26 to 2.24
-     - 0.85 to 1.51
-     - 0.61 to 1.08
-     - r16, hand-off views
+     - 1.11 to 2.10
+     - 0.73 to 1.40
+     - 0.52 to 1.00
+     - r20, hand-off views
+
+In the functional mode sign-off's 570 port registers include the first and
+last flops of the scan chains. The furthest of them at every corner is the
+last flop of chain 13, a pin register of delay line 5, so the 538 registers
+that the AXI ports start or end at are listed on their own as well.
 
 The specification's limit is 3.0 ns of insertion at the slow corner, and the
 chip balances the clock of every block to that point. We take the mean
-arrival at the block's registers as the point that the chip balances, so at
-r16 the chip's tree has about 1.08 ns to spend in front of ``clk`` at the
+arrival at the block's registers as the point that the chip balances, so on
+r20 the chip's tree has about 1.17 ns to spend in front of ``clk`` at the
 slow corner. The timing models carry the block's tree as minimum and maximum
 clock tree paths, which the chip's tree builder can read in place of a
 figure typed in by hand.
 
-Our own insertion check reads 2.12 ns on r16 at the same latest register
-(``u_vector_queue.g_quarter[3].pin_wdata[38]``), because it times on the
-flow's nominal extraction. Sign-off's 2.29 ns, on the maximum RC of the slow
-corner, is the figure to hold against the 3.0 ns. The clock slew at the
-registers is 78 ps at most at the typical corner (r16, whole sign-off),
-within sign-off's 150 ps.
+Our own insertion check reads 2.259 ns on r20 at the latest register
+(``u_cov_store.sol_rdata[24]``), on the maximum RC of the slow corner and
+with the 5% late derate of the constraints (r20, own check). Sign-off's clock
+check reads 2.15 ns at the same register, about 5% less, so the check's
+figure is the one to hold against the 3.0 ns. The clock slew at the registers is 70 ps at most at
+the typical corner (r20, whole sign-off), within sign-off's 150 ps.
 
 Port budgets
 ============
@@ -227,11 +239,14 @@ balances to the same point in every block. A west input may therefore arrive
 up to 3.2 ns after the clock edge at the registers, and the block leaves the
 rest of the period to its own logic. The SDC of each mode expresses this
 with a reference pin on every input and output delay, namely the clock pin
-of the register whose arrival is nearest the mean at the slow corner
-(``u_egress.m_axis_tdata[72]`` in r16, at 1.917 ns). The minimum delays are
-0 ns, so the block's hold checks assume that an input does not change before
-the clock edge at its registers, and that a receiver needs its data no
-longer than that edge.
+of the register whose arrival is nearest the mean at the slow corner.
+Sign-off chose ``u_lanes.g_lane[5].u_lane.acc_re[2][25]`` at 1.833 ns (r20,
+whole sign-off). The hand-off SDCs, which the views' own timer writes, name
+``u_lanes.g_lane[1].u_lane.acc_im[1][23]``, whose arrival in the same
+sign-off run is within 0.1 ps of it. The minimum delays are 0 ns, so the
+block's hold checks assume that an input does not change before the clock
+edge at its registers, and that a receiver needs its data no longer than
+that edge.
 
 .. list-table::
    :header-rows: 1
@@ -244,56 +259,57 @@ longer than that edge.
    * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``
      - 3.2
      - 4.8
-     - +1.24
-     - +0.14
+     - +1.04
+     - +0.15
    * - ``s_axis_tready``
      - 3.6
      - 4.4
-     - +3.27
-     - +0.24
+     - +3.13
+     - +0.27
    * - ``m_axis_tready``
      - 5.2
      - 2.8
-     - +0.53
-     - +0.27
+     - +0.32
+     - +0.29
    * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``
      - 5.2
      - 2.8
-     - +1.13
-     - +0.17
+     - +0.97
+     - +0.14
    * - ``rst_n``
      - 3.2
      - 4.8
-     - +1.91
+     - +2.07
      - not checked
    * - ``scan_mode``, ``scan_en``, ``scan_in``
      - 3.2
      - 4.8
-     - +3.12
+     - +2.73
      - +0.06
    * - ``scan_out``
      - 3.2
      - 4.8
-     - +2.34
-     - +0.33
+     - +2.36
+     - +0.22
 
-The slacks are those of the functional mode in r16's whole sign-off run. For
-an input group the figure is the worst endpoint whose worst path starts at
-that group. The setup uncertainty of 0.25 ns and the 5% OCV derate come out
-of the share left inside. In scan shift every port gets 40% of the 40 ns
-period each way (16 ns), and the worst port slack there is +17.2 ns for
-setup at the slow corner and +0.06 ns for hold at the fast one (r16, whole
-sign-off).
+The slacks are those of the functional mode (r20, whole sign-off). For an
+input group the figure is the worst endpoint whose worst path starts at that
+group. ``scan_mode`` and ``scan_en`` are held low in this mode, so that
+row's figures are those of ``scan_in``. The setup uncertainty of 0.25 ns and
+the 5% OCV derate come out of the share left inside. In scan shift every port gets 40% of the 40 ns
+period each way (16 ns), and the worst port slack there is +17.85 ns for
+setup at the slow corner (the recovery of the clear from ``rst_n``) and
++0.06 ns for hold at the fast one (r20, whole sign-off).
 
 The east edge is the tight one, since the range FFT sits across the die.
 ``m_axis_tdata`` leaves the egress register with no logic after it.
 ``m_axis_tready`` stops that register in the cycle it arrives. It is the
-worst path of 277 endpoints and keeps +0.53 ns of its 2.8 ns.
+worst path of 277 endpoints and keeps +0.32 ns of its 2.8 ns.
 ``s_axis_tready`` is driven straight from a register.
 
 Every input, ``clk`` included, is timed as driven by ``sg13g2_buf_4``. The
 outputs are loaded with 10 fF, and the east outputs with 20 fF. Every port
-meets a buffer inside the block before any logic (r16, whole sign-off).
+meets a buffer inside the block before any logic (r20, whole sign-off).
 
 Reset
 =====
@@ -310,17 +326,18 @@ start or a configuration beat.
 
 The path from the pin to the synchronizer's first stage is bounded at one
 period with clock latency ignored, and it has no hold check, because the
-synchronizer resolves an edge at any time. r16 meets that bound with
-+1.91 ns at the slow corner. From the second stage the synchronized reset
+synchronizer resolves an edge at any time. r20 meets that bound with
++2.07 ns at the slow corner. From the second stage the synchronized reset
 reaches every register as an asynchronous clear, which sign-off times as
-recovery (+1.35 ns, slow) and removal (+0.48 ns, fast) in r16.
+recovery (+2.10 ns, slow) and removal (+0.32 ns, fast) on r20.
 
 Reset acts asynchronously only in scan mode. With ``scan_mode`` high the
 synchronizer is bypassed, ``rst_n`` clears every register at once and the
 SRAM enables are held off. Sign-off times that clear against ``scan_clk``
-(recovery +17.2 ns at the slow corner, removal +0.45 ns at the fast one,
-r16). In the functional mode the reset is the only crossing that
-sign-off's crossing check found. The check does not search the shift mode.
+(recovery +17.85 ns at the slow corner, removal +0.35 ns at the fast one,
+r20, whole sign-off). In the functional mode the reset is the only crossing
+that sign-off's crossing check found. The check does not search the shift
+mode.
 
 Scan
 ====
@@ -340,15 +357,15 @@ heads chain 0.
      - run
    * - 0 to 5
      - 1,113
-     - r16, own scan check
+     - r20, own check
    * - 6 to 15
      - 1,112
-     - r16, own scan check
+     - r20, own check
 
 That is 17,798 flops in all. Our scan check shifted 3,000 bits through
-every chain of r16's final netlist at a 40 ns clock (a flush of zeros, a
-leading one, a 0011 pattern and a pseudo-random sequence), and every bit
-came out intact. No test patterns were generated.
+every chain of the netlist written from r20's final layout, at a 40 ns clock
+(a flush of zeros, a leading one, a 0011 pattern and a pseudo-random
+sequence), and every bit came out intact. No test patterns were generated.
 
 Shift runs at 25 MHz, with ``scan_mode`` and ``scan_en`` both high.
 ``scan_mode`` is static during test, and both pins are low in function.
@@ -402,12 +419,16 @@ TopMetal2, which belongs to the chip.
      - row pitch
      - every row
 
-As the flow draws the grid, that gives 27 pairs, with the first VSS strap at
-x = 77.58 um and the last VDD strap at x = 2,047.38 um. The abstract of r16
-in the hand-off views was drawn before the offset moved. It has 28 pairs
-with the first VSS strap 13.6 um from the core's edge, and the final A-step
-abstract will replace it. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins join VDD
-and their ``VSS!`` pins join VSS inside the block.
+That gives 27 pairs, with the first VSS strap at x = 77.58 um and the last
+VDD strap at x = 2,047.38 um, as the r20 abstract shows. The SRAMs'
+``VDD!`` and ``VDDARRAY!`` pins join VDD and their ``VSS!`` pins join VSS
+inside the block.
+
+The rails reach TopMetal1 through via stacks at the strap pairs. In the
+channels and middle gaps, where the wires between the SRAMs and the centre
+band run, stacks stand only on every second pair and on none near a gap's
+edge, so a rail there is fed from both ends of a span of up to 605 um. The
+worst drop therefore lies in the channels.
 
 Sign-off measured the static drop at the power of the testbench's sustained
 workload, in the functional mode at the typical corner (1.20 V). It takes
@@ -421,34 +442,36 @@ TopMetal2 to every strap.
      - value
      - run
    * - power, workload (typical corner)
-     - 122.1 mW
-     - r16, whole sign-off
+     - 121.8 mW
+     - r20, whole sign-off
    * - of which clock tree
-     - 23.2 mW
-     - r16, whole sign-off
+     - 23.0 mW
+     - r20, whole sign-off
    * - of which SRAMs
      - 5.8 mW
-     - r16, whole sign-off
+     - r20, whole sign-off
    * - leakage
      - 0.04 mW
-     - r16, whole sign-off
+     - r20, whole sign-off
    * - static drop, VDD
-     - 1.39 mV (0.116%)
-     - r16, whole sign-off
+     - 6.30 mV (0.53%), in the channel of delay line 6
+     - r20, whole sign-off
    * - static drop, VSS
-     - 1.39 mV (0.116%)
-     - r16, whole sign-off
-   * - static drop at the timer's default activity (484 mW)
-     - 0.97% VDD, 1.00% VSS
-     - r16, hand-off views
+     - 6.42 mV (0.54%), in the channel of delay line 7
+     - r20, whole sign-off
+   * - static drop at the timer's default activity (486 mW)
+     - 95.9 mV (7.99%) VDD, 101.0 mV (8.44%) VSS, in the north channels
+     - r20, hand-off views
 
 The specification's limit is 2% per rail, which is 24 mV at 1.20 V. The
 chip's drop down to the straps adds to the block's own, because drops add
 across levels, so the chip's share has to be counted on top of these
 figures. The power comes from a simulation without cell delays, so glitch
 power is not included. The figure at default activity assumes 0.1
-transitions a clock at every input, about four times the workload's power,
-and it is pessimistic for that reason.
+transitions a clock at every input, which gives four times the workload's
+power, and it is pessimistic for that reason. It is still above the 2%
+limit, so the block's drop is signed off only for activity like the
+workload's. No figure was computed between the two.
 
 Fill and density
 ================
@@ -456,8 +479,9 @@ Fill and density
 The standard-cell rows are filled with the kit's fill cells only. The kit's
 decap cells are not used, because they break rule M1.b next to the rails,
 so the block has no decoupling capacitance of its own. No metal fill is
-drawn on any layer. Sign-off ran the kit's main DRC rules on r16 with no
-marker, but it did not check density and did not run the kit's extra rules.
+drawn on any layer. Sign-off ran the kit's main DRC rules (590 rules) on
+r20 with no marker, but it did not check density and did not run the kit's
+extra rules.
 Metal fill, the density checks and the extra rules are therefore left to
 the chip, over the block as over the rest of the die. The SRAMs were black
 boxes to DRC and LVS.
@@ -479,13 +503,13 @@ the latency does not depend on the data.
      - run
    * - delay-line read to egress register
      - 14 cycles for all 5,760 snapshots
-     - own latency check, workload run on the frozen RTL
-   * - ingress acceptance to egress, at full rate with ``m_axis_tready`` high
+     - r20, own check (workload run on the frozen RTL)
+   * - ingress transfer to egress transfer, at full rate with ``m_axis_tready`` high
      - 7,200 cycles (896 slots and 32 cycles) for every snapshot
-     - r16 whole sign-off, bench check on the RTL
+     - r20, whole sign-off (bench check on the RTL)
 
 The workload run asserts the same latency on every position, and it passed
-on r16's final netlist in sign-off's gate-level simulation too. At full rate
+on r20's final netlist in sign-off's gate-level simulation too. At full rate
 a snapshot therefore leaves 57.6 us after it was accepted. Backpressure from
 ``m_axis_tready`` comes on top of these figures, as the interface document
 describes (Dunkeld-IM interface, Egress beats). A chirp delivered below full
@@ -507,14 +531,16 @@ the outline and the logic function are frozen, so the block is placed the
 same way and its scan chains keep their flops and their order. What changes
 is the netlist, the GDS and the parasitics, and with them the timing models,
 the power and the reports. The antenna figures of a pin can change where its
-port buffer is resized.
+port buffer is resized, which on r20 is the case for ``scan_in[1]`` alone
+(hand-off views of both steps).
 
 The B-step's SDCs are the A-step's with 0.06 ns of hold uncertainty on
 ``core_clk`` and ``scan_clk`` and a transition limit of 0.8 ns, and nothing
 else differs. The chip should take the B-step's own models and SDCs for the
-B-step, and drive the block's inputs within 0.8 ns. The B-step's timing, IR
-and ECO figures will be in its run record once it has been run and signed
-off. Until then this section gives no figures for it.
+B-step, and drive the block's inputs within 0.8 ns. The ECO has been run on
+r20, and the B-step's views are in the repository beside the A-step's
+(Hand-off views, The B-step). The B-step's timing, IR, power and ECO figures
+are given in the B-step run record, not in these notes.
 
 Hand-off views
 ==============
@@ -527,7 +553,7 @@ The timing models contain the block's clock tree and its 5% OCV derate, so
 the chip should not derate the block's arcs again. The SRAMs' Liberty gives
 ``A_DOUT`` a capacitance limit that a timer reading it in pF takes as zero.
 A chip that times the block flat will see 859 such pins as misses, which
-carry 11.4 fF at most against the intended 64 fF (r16, hand-off views).
+carry 13.0 fF at most against the intended 64 fF (r20, hand-off views).
 
 Open items
 ==========
@@ -538,14 +564,14 @@ Open items
    * - item
      - state
    * - global-route overflow
-     - Global route leaves 188 overflowing gcell edges on r16, at the south channel mouth under delay line 6 and at the north gap's mouth beside the grid's via columns. The router clears them with no violation, but the target of no overflow before detailed routing is open.
-   * - B-step ECO
-     - Not run and not signed off. Its views, figures and run record are still to come.
-   * - final A-step layout
-     - The views and the figures above are of r16. The final A-step layout, with the grid's offset of 67.5 um, replaces them.
+     - Global route leaves 5 overflowing gcell edges on r20 (188 on r16). They are on Metal2, one or two tracks over, in the row of gcells under the descriptor and covariance SRAMs at the north gap's edges, where the wires of the north channels enter the centre band. The router clears them with no violation, but the target of no overflow before detailed routing is open.
+   * - B-step figures
+     - Not given here. The B-step's sign-off and its figures are in the B-step run record.
    * - capture timing
      - Not timed, as described under Scan.
    * - density and the kit's extra DRC rules
      - Not checked in the block, and left to the chip.
    * - views in a chip-level flow
      - The abstract and the models have not been read by a chip-level flow, and no flat timing at a top has been compared with the models.
+   * - static drop above the workload's activity
+     - Signed off at the workload's power only. At the timer's default activity the drop is 8.44%, and no activity between the two was tried.

@@ -207,11 +207,15 @@ The egress register is loaded from the queue in a cycle where it is empty or
 then the delay line, which holds 1,024 positions; ingress stalls once 128
 positions are held beyond the 896 of the normal delay.
 
-A snapshot leaves 896 slots after it entered when the ingress runs at full rate
-and ``m_axis_tready`` is high. After a chirp's last snapshot, each of its
-positions ``p`` leaves when 896 slots have passed since TLAST's beat, less the
-distance from ``p`` to the chirp's end, so a chirp that arrives slowly is held
-until its descriptors exist.
+The snapshot at position ``p`` is released for its read when position
+``p + 896`` has been accepted, which is 896 slots after ``p`` when the
+ingress runs at full rate. After a chirp's last snapshot, each of its positions ``p`` is released
+when 896 slots have passed since TLAST's beat, less the distance from ``p``
+to the chirp's end, so a chirp that arrives slowly is held until its
+descriptors exist. The read side decides once a slot, so the time from a
+release to the egress transfer depends on the cycle of the slot in which the
+release falls. At full rate with ``m_axis_tready`` high it is 32 cycles, and
+every snapshot leaves 7,200 cycles (900 slots) after it was accepted.
 
 Reset
 =====

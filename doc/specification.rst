@@ -389,8 +389,12 @@ is fixed, since the lanes never stall. The delay SRAM is read in the slot
 after the read decision, the lanes take the snapshot in the slot after that,
 and ``z`` leaves the lanes 11 cycles into that slot at 7 lanes. At full rate
 the testbench's workload sees every snapshot leave 7,200 cycles (896 slots and
-32 cycles) after it was accepted. Three reads are in flight on
-this path, so four egress credits keep the read side at one read a slot.
+32 cycles) after it was accepted. At most two snapshots are on the path
+from the read to the egress register at once. A credit is held longer, from
+the cycle after the read decision to the egress transfer. That is 5 cycles
+to the read, 14 to the egress register and 1 to the transfer, 20 cycles in
+all at full rate and less than three slots, so three credits are in use at
+most and four keep the read side at one read a slot with one to spare.
 
 Solver
 ------
@@ -409,11 +413,15 @@ from end to end and no timing view of a lower level is needed.
 The tree enters at the middle of the south edge, and the farthest sinks are
 the pin registers under the north delay SRAMs, about 2.9 mm away along the
 gaps. Insertion is budgeted at 3.0 ns, which the chip balances every block
-to. Each SRAM's clock pin is scheduled 0.5 ns before its own pin registers, because
-their hold on ``A_DIN`` and ``A_BM`` is up to 1.05 ns at the slow corner and
-their clock-to-output of 6.6 ns leaves little of the cycle for the read
-register. Hold buffers are limited to 2% of the cell area, so a hold delay
-goes in front of a fan-out to many SRAM pins, one for each driving register.
+to. Each SRAM's clock pin is scheduled 0.5 ns before its own pin registers on
+the clock tree's estimates at the slow corner, because their hold on
+``A_DIN`` and ``A_BM`` is up to 1.05 ns there and their clock-to-output of
+6.6 ns leaves little of the cycle for the read register. On the routed
+layout r20 every SRAM leads its pin registers by 0.42 ns or more at the slow
+corner and by 0.16 ns or more at the fast one (run record r17 to r21, SRAM
+clocks), and hold repair covers the rest of the hold. Hold buffers are
+limited to 2% of the cell area, so a hold delay goes in front of a fan-out
+to many SRAM pins, one for each driving register.
 
 Floorplan
 =========
@@ -421,7 +429,8 @@ Floorplan
 The outline is a rectangle 1.4 times as tall as it is wide. Utilization is the
 scan-inserted cell area plus the SRAM area over the core area, 62% at the
 start. With 2.34 mm2 of cells after scan insertion and 1.50 mm2 of SRAMs the
-core is 6.20 mm2, 2,106 by 2,948 um.
+core needs 6.20 mm2. Its width is rounded to the 0.48 um site and its height
+to the 3.78 um row, which gives 2,104.8 by 2,948.4 um (6.21 mm2).
 
 .. list-table::
    :header-rows: 1
@@ -472,8 +481,9 @@ where the wires between the SRAMs and the band run, stacks stand only on
 every second pair, on none within 100 um of a gap's edge inside the gaps
 and on none within 350 um of it in the channels. A rail there is fed from
 both ends of a span of at most 605 um. That moves the worst static drop into
-the channels: sign-off's IR check read 6.4 mV (0.54%) on r20 at the
-workload's power, against 1.4 mV on r16, within the limit of 2%.
+the channels: sign-off's IR check read 6.4 mV (0.54%) at the workload's
+power in r20's whole sign-off run, against 1.4 mV on r16, within the limit
+of 2%.
 
 Cell count
 ==========

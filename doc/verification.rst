@@ -61,7 +61,7 @@ the change made by hand and to pass on the RTL. The other two change nothing
 that a port can show, for the reasons below, and stay listed. With the twelve
 runs above, sign-off's function checks on the frozen RTL caught 28 of 30
 mutants over all modules and 20 of 20 in control logic, with 99.56% of lines
-and 99.24% of branches covered.
+and 99.24% of branches covered (r20, whole sign-off).
 
 .. list-table::
    :header-rows: 1
