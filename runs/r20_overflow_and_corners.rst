@@ -73,7 +73,7 @@ That is the price of the fix: sign-off's IR check on r20 (build/signoff_ir_r20)
 read the worst static drop at the workload's power as 6.3 mV (0.53%) on VDD
 and 6.4 mV (0.54%) on VSS, both in the south channel under delay lines 6 and
 7 (at (684, 484) and (1,550, 465) um), against 1.4 mV (0.12%) on r16. The
-limit is 2%. With the timer's default activity (484 mW,
+limit is 2%. With the timer's default activity (486 mW,
 four times the workload's power) the hand-off views' IR report reads 96 mV
 at its worst point, in the north channel under delay line 2. The power grid check found every shape of VDD and VSS connected on
 each run.
