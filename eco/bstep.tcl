@@ -24,6 +24,13 @@ if {$mode eq "func"} {
 }
 set_propagated_clock [all_clocks]
 
+# The ECO mends transition to 0.75 ns, 50 ps inside the B-step's 0.8 ns
+# limit: its extraction and sign-off's do not rank the pins alike, and on
+# r20 an ECO that mended to the limit itself left sign-off's worst pin at
+# 0.792 ns. The constraints' limit stays 0.8 ns; this one is only tighter.
+set transition_aim 0.75
+set_max_transition $transition_aim [current_design]
+
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn* sg13g2_einvn*
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
 set_dont_use $dont_use
@@ -181,8 +188,8 @@ proc larger_sizes {master} {
 # Transition by resizing: each driver of a net over its limit takes the
 # smallest larger drive of its family that brings every pin of the net under
 # the aim. A driver that no size mends keeps its cell and is left to buffering.
-# The aim keeps 5% of the 0.8 ns limit in hand for the new wires.
-set slew_aim 0.76
+# The aim keeps 2% of the ECO's transition aim in hand for the new wires.
+set slew_aim [expr {0.98 * $transition_aim}]
 for {set pass 1} {$pass <= 2} {incr pass} {
   set drivers [dict create]
   foreach name [slew_violators] {
@@ -227,7 +234,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 report_bstep_timing round${round}_resized $mode
 
 # Buffering where no size reached the limit
-repair_design -slew_margin 5
+repair_design -slew_margin 2
 report_bstep_timing round${round}_buffered $mode
 
 # Hold at the B-step's 60 ps on both corners, with a delay cell in front of
