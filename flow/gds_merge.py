@@ -49,8 +49,11 @@ vias = [cell.name for cell in layout.each_cell() if cell.name.startswith("VIA")]
 if not vias:
     raise SystemExit("gds: no via cells, so the LEF files were not read")
 
-# GDS by name of format, since the Makefile writes to a temporary file first
+# GDS by name of format, since the Makefile writes to a temporary file first.
+# Without dates in the library and cell headers, a rebuild of the same layout
+# gives the same bytes, so that the release's SHA-256 sums can be checked.
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 layout.write(args.out, save)
 print("gds: %s, %d cells, %d via cells" % (args.out, layout.cells(), len(vias)))
