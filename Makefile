@@ -458,13 +458,15 @@ check-sram-origin:
 	@python3 checks/sram_origin.py --start $(BSTEP_START) --layout $(BSTEP_LAYOUT) --macros $(SRAMS)
 
 # The whole sign-off of both steps built from this checkout, with the
-# release bars, each recorded in runs/signoff.csv, then the project's own
-# checks on the same layouts
+# release bars, then the project's own checks on the same layouts. A release
+# run compares its figures with runs/signoff.csv and cannot write it: after a
+# change that moves them, record them first in a run of their own
+# (signoff run CONFIG --record).
 SIGNOFF_OUT := build/signoff_full
 .PHONY: signoff
 signoff: final views bstep
 	$(MAKE) --no-print-directory views VIEWS_STEP=b_step
-	signoff run signoff/$(TOP).toml -j 6 --release --record --out $(SIGNOFF_OUT)/a_step
-	signoff run signoff/$(TOP)_b.toml -j 6 --release --record --out $(SIGNOFF_OUT)/b_step
+	signoff run signoff/$(TOP).toml -j 6 --release --out $(SIGNOFF_OUT)/a_step
+	signoff run signoff/$(TOP)_b.toml -j 6 --release --out $(SIGNOFF_OUT)/b_step
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory check-sram-origin

@@ -27,16 +27,16 @@ dunkeld_im_b,bench_latency_cycles,7200
 dunkeld_im_b,bench_longest_ingress_stall_cycles,1383
 dunkeld_im_b,bench_most_beats_held,1029
 dunkeld_im_b,cell_area_um2,2.63135e+06
-dunkeld_im_b,cells_changed,166
+dunkeld_im_b,cells_changed,259
 dunkeld_im_b,core_area_um2,6.20579e+06
 dunkeld_im_b,die_area_um2,6.31343e+06
 dunkeld_im_b,excepted_endpoints,4
 dunkeld_im_b,exceptions,6
-dunkeld_im_b,hold_slack_ns,0.028177
+dunkeld_im_b,hold_slack_ns,0.029968
 dunkeld_im_b,max_delays_ns,8
 dunkeld_im_b,period_ns,8
 dunkeld_im_b,power_mw,121.84
-dunkeld_im_b,setup_slack_ns,0.070048
+dunkeld_im_b,setup_slack_ns,0.069632
 dunkeld_im_b,synth_cells,146322
 dunkeld_im_b,timed_endpoints,81223
 dunkeld_im_b,wire_length_um,1.20062e+07
