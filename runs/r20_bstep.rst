@@ -119,3 +119,36 @@ Own checks on the B-step layout
 
 The four-state and latency checks run on the RTL, which the B-step does not
 change.
+
+The ECO with a transition aim of 0.75 ns
+----------------------------------------
+
+The figures above are of the ECO as it stood at 09d7be6, which mended
+transition to 0.76 ns and left sign-off's worst pin 8 ps under the 0.8 ns
+limit. From commit 692c877 the ECO sets a transition limit of 0.75 ns of its
+own on top of the B-step constraints (resize aim 0.735 ns, buffering at 2%
+margin); the constraints' limit stays 0.8 ns. On r20 (``make bstep`` on
+r20's routed database, 8 threads, under four minutes), the ECO report read:
+
+.. code-block:: text
+
+   bstep counts: 132 added, 127 resized, 259 together (0.14% of the A-step, limit 3%)
+   bstep counts: 50 moved, 50 of them resized (0.03% of the A-step, limit 1%), 0 removed
+   bstep counts: 1003 of 184735 nets new or with other wires
+   bstep after func slow: setup +0.025 ns, hold +0.229 ns, transition 0.735 ns against 0.80 ns at _257270_/A1, 0 pins over their limit
+   bstep after func fast: setup +1.671 ns, hold +0.033 ns, transition 0.124 ns against 0.38 ns at u_delay_line.g_channel[1].u_bank.u_sram.u_macro/A_DIN[48], 0 pins over their limit
+
+Against 0.75 ns, 537 pins were over at the slow corner, from 190 drivers:
+69 were resized in place, 38 have no larger size and 83 no room in their
+row, and those nets were buffered. Three delay cells mended the hold that
+the new buffers took at the fast corner; rounds 2 and 3 found nothing left.
+
+Sign-off's slack, electrical and frozen checks on that layout (``--only``,
+not a sign-off) passed: worst slew 0.7698 ns at ``_245664_/A`` (30 ps under
+the limit, against 8 ps before), setup +0.0696 ns, hold +0.0300 ns, frozen 0
+changes with 132 added, 127 resized and 50 moved. Sign-off still reads the
+worst pin 35 ps slower than the ECO's extraction does. A run of the frozen,
+goals, slack and electrical checks with ``--record`` on the ECO of a clean
+checkout of 623a478 wrote the moved figures (changed cells, setup, hold) to
+``runs/signoff.csv``. The whole sign-off of this version is in the release
+record.

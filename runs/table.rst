@@ -65,6 +65,8 @@ r20    2026-12-23  detailed route       +0.02     0.00        +0.03             
 r20    2026-12-23  sign-off slack       +0.07     0.00        +0.05                       2.63
 r20    2026-12-23  sign-off, whole      +0.07     0.00        +0.05                0      2.63
 r20 B  2026-12-23  B-step ECO, whole    +0.07     0.00        +0.03                0      2.63
+r20    2026-12-23  release, whole       +0.07     0.00        +0.05                0      2.63
+r20 B  2026-12-23  release, whole       +0.07     0.00        +0.03                0      2.63
 r21    2026-12-23  global route         +0.26     0.00        +0.09      9
 r21    2026-12-23  detailed route       +0.05     0.00        +0.05                0
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
@@ -79,5 +81,5 @@ minimum at the fast one). r9 reran only the route stage of r8, and r15 only
 that of r14. The sign-off slack rows are the sign-off's slack check alone,
 and the whole rows whole sign-off runs (all modes and corners, maximum RC at
 the slow corner). DRC is the router's count of violations, and on the whole
-sign-off rows the kit's deck's markers. "r20 B" is the B-step ECO on r20,
+sign-off rows the kit's deck's markers. "r20 B" is the B-step ECO on r20 (the release rows: with the 0.75 ns transition aim),
 whose hold figure is at 60 ps of uncertainty.
