@@ -10,8 +10,8 @@ chip places it as a hard block from its abstract, its timing models and its
 constraints. What happens at the ports cycle by cycle is specified in the
 interface document (Dunkeld-IM interface).
 
-The figures here are of the final A-step layout r20, which was rebuilt from
-a clean checkout and whose whole sign-off run passed. Each figure names the
+The figures here are of the final A-step layout r20 of release 1.0, which was
+rebuilt from a clean checkout and whose whole sign-off run passed. Each figure names the
 run it came from: the whole sign-off run (r20, whole sign-off), the
 project's own checks of the targets that sign-off does not measure (r20, own
 check), or the hand-off views in the repository (r20, hand-off views). The
@@ -539,8 +539,45 @@ The B-step's SDCs are the A-step's with 0.06 ns of hold uncertainty on
 else differs. The chip should take the B-step's own models and SDCs for the
 B-step, and drive the block's inputs within 0.8 ns. The ECO has been run on
 r20, and the B-step's views are in the repository beside the A-step's
-(Hand-off views, The B-step). The B-step's timing, IR, power and ECO figures
-are given in the B-step run record, not in these notes.
+(Hand-off views, The B-step).
+
+The ECO mends transition to 0.75 ns, 50 ps inside the limit, since its own
+extraction and sign-off's do not rank the pins alike. Its figures on r20,
+from the release run of both steps (run record of release 1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A-step
+     - B-step
+   * - cells added, resized, moved
+     - none (the ECO's starting layout)
+     - 132, 127, 50 (0.14% and 0.03% of 183,446)
+   * - setup slack (func, slow)
+     - +0.070 ns
+     - +0.070 ns
+   * - hold slack (fast)
+     - +0.049 ns at 40 ps
+     - +0.030 ns at 60 ps
+   * - worst transition (slow)
+     - 0.936 ns (limit 1.2 ns)
+     - 0.770 ns (limit 0.8 ns)
+   * - static drop, VDD and VSS
+     - 0.53% and 0.54%
+     - 0.53% and 0.58%
+   * - power on the workload
+     - 121.8 mW
+     - 121.8 mW
+   * - port-register skew (func, slow)
+     - 0.169 ns
+     - 0.170 ns
+   * - insertion at the latest register (slow)
+     - 2.259 ns
+     - 2.267 ns
+
+The B-step's mean register arrival is the A-step's (1.833 ns at the slow
+corner), so the port budgets and the chip's tree balance are the same.
 
 Hand-off views
 ==============
@@ -565,8 +602,6 @@ Open items
      - state
    * - global-route overflow
      - Global route leaves 5 overflowing gcell edges on r20 (188 on r16). They are on Metal2, one or two tracks over, in the row of gcells under the descriptor and covariance SRAMs at the north gap's edges, where the wires of the north channels enter the centre band. The router clears them with no violation, but the target of no overflow before detailed routing is open.
-   * - B-step figures
-     - Not given here. The B-step's sign-off and its figures are in the B-step run record.
    * - capture timing
      - Not timed, as described under Scan.
    * - density and the kit's extra DRC rules
