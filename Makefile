@@ -228,30 +228,38 @@ views-update: $(VIEWS)
 	mkdir -p views/$(VIEWS_STEP)
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/$(VIEWS_STEP)/
 
-# Every view follows the content of the layout, the constraints and the scripts
-$(VIEWS_WORK)/inputs.sum: FORCE
-	@for file in $(VIEWS_ODB) $(VIEWS_FINAL)/$(TOP).def $(VIEWS_FINAL)/$(TOP).v $(VIEWS_FINAL)/$(TOP).gds; do \
-	  test -f $$file || { echo "views: FAIL no $$file"; exit 1; }; done
-	$(call content_sum,$(VIEWS_ODB) $(addprefix $(VIEWS_FINAL)/$(TOP),.def .v .gds) $(wildcard constraints/*) \
-	  $(wildcard flow/views*) tools/tools.mk,$(VIEWS_STEP) $(PNR_CMD) $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(spef_scale_$(corner))))
+# Each view follows the content of its own inputs
+views_files := $(VIEWS_ODB) $(addprefix $(VIEWS_FINAL)/$(TOP),.def .v .gds)
+views_inputs_copy := $(VIEWS_FINAL)/$(TOP).gds
+views_inputs_write := $(VIEWS_ODB) $(VIEWS_FINAL)/$(TOP).v flow/views_write.tcl
+views_inputs_extract := $(VIEWS_FINAL)/$(TOP).def flow/views_extract.tcl
+views_inputs_timing := $(VIEWS_ODB) $(wildcard constraints/*) flow/views_model.tcl flow/views_timing.tcl
+views_inputs_scan := $(VIEWS_FINAL)/$(TOP).v checks/common.sh checks/scan_shift.sh checks/scan_shift_tb.sv
+views_inputs_ir := $(VIEWS_ODB) $(wildcard constraints/*) flow/views_ir.tcl flow/ir_grid.tcl $(TECH_LEF)
+views_inputs_text := $(VIEWS_FINAL)/$(TOP).def flow/views.py runs/ir_signoff.csv
 
-$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_WORK)/inputs.sum
+$(VIEWS_WORK)/%.sum: FORCE
+	@for file in $(views_files); do \
+	  test -f $$file || { echo "views: FAIL no $$file"; exit 1; }; done
+	$(call content_sum,$(views_inputs_$*) tools/tools.mk,$(VIEWS_STEP) $(PNR_CMD) $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(spef_scale_$(corner))))
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_WORK)/copy.sum
 	cp $(VIEWS_FINAL)/$(TOP).gds $@.tmp
 	mv $@.tmp $@
 
 # Abstract and netlists. The netlist must equal the step's final one, or the
 # database and the DEF that the extraction reads are not the same layout.
-$(VIEWS_WORK)/abstract_occupied.lef $(VIEWS_WORK)/abstract_plain.lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v &: $(VIEWS_WORK)/inputs.sum
+$(VIEWS_WORK)/abstract_occupied.lef $(VIEWS_WORK)/abstract_plain.lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v &: $(VIEWS_WORK)/write.sum
 	$(views_env) $(PNR_CMD) -log $(VIEWS_WORK)/write.log flow/views_write.tcl > /dev/null || (tail -20 $(VIEWS_WORK)/write.log; exit 1)
 	@cmp -s $(VIEWS_DIR)/$(TOP).v $(VIEWS_FINAL)/$(TOP).v || \
 	  { echo "views: FAIL the netlist of $(VIEWS_ODB) differs from $(VIEWS_FINAL)/$(TOP).v"; rm -f $(VIEWS_DIR)/$(TOP).v; exit 1; }
 
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/abstract_occupied.lef
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/abstract_occupied.lef $(VIEWS_WORK)/text.sum
 	python3 flow/views.py lef --occupied $< --plain $(VIEWS_WORK)/abstract_plain.lef --out $@
 
 # Parasitics. The router's own extraction read the median net of r16 with 5.7%
 # more capacitance than sign-off's, so OpenROAD extracts from the final DEF.
-$(VIEWS_WORK)/$(TOP)_nominal.spef: $(VIEWS_WORK)/inputs.sum
+$(VIEWS_WORK)/$(TOP)_nominal.spef: $(VIEWS_WORK)/extract.sum
 	VIEWS_DEF=$(VIEWS_FINAL)/$(TOP).def VIEWS_SPEF=$@.tmp $(OPENROAD) -exit -no_splash -threads $(NUM_THREADS) \
 	  flow/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 || (tail -20 $(VIEWS_WORK)/extract.log; exit 1)
 	mv $@.tmp $@
@@ -265,14 +273,14 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/$(TOP)_nominal.spef
 
 # Timing models, one corner a session: with several corners loaded, a fast
 # model takes the slow corner's clock-to-output delays
-$(VIEWS_WORK)/model_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef
+$(VIEWS_WORK)/model_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/timing.sum
 	$(views_env) VIEWS_CORNER=$* VIEWS_SPEF=$< VIEWS_SDC=$(views_sdc_func) VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc \
 	  VIEWS_LIB=$@.tmp $(PNR_CMD) -log $(VIEWS_WORK)/model_$*.log flow/views_model.tcl > /dev/null \
 	  || (tail -20 $(VIEWS_WORK)/model_$*.log; exit 1)
 	mv $@.tmp $@
 
 .SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/model_$(corner).lib)
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_WORK)/model_%.lib
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_WORK)/model_%.lib $(VIEWS_WORK)/text.sum
 	python3 flow/views.py liberty --in $< --step $(VIEWS_STEP) --out $@
 
 # Timing reports of each mode at each corner, a session each
@@ -282,30 +290,61 @@ define views_timing
 	  > /dev/null || (tail -20 $(VIEWS_WORK)/timing_$(1)_$(2).log; exit 1)
 endef
 
-$(VIEWS_REPORTS)/%/func.figures: $(VIEWS_DIR)/$(TOP)_%.spef
+$(VIEWS_REPORTS)/%/func.figures: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/timing.sum
 	$(call views_timing,func,$*)
 
-$(VIEWS_REPORTS)/%/shift.figures: $(VIEWS_DIR)/$(TOP)_%.spef
+$(VIEWS_REPORTS)/%/shift.figures: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/timing.sum
 	$(call views_timing,shift,$*)
 
 # Each mode's SDC as the slow corner's session wrote it
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_REPORTS)/slow_1p08V_125C/%.figures
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_REPORTS)/slow_1p08V_125C/%.figures $(VIEWS_WORK)/text.sum
 	python3 flow/views.py sdc --in $(VIEWS_REPORTS)/slow_1p08V_125C/$*.sdc --source $(views_sdc_$*) \
 	  --step $(VIEWS_STEP) --out $@
 
-$(VIEWS_DIR)/timing.txt: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/$(corner)/$(mode).figures))
+$(VIEWS_DIR)/timing.txt: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/$(corner)/$(mode).figures)) \
+  $(VIEWS_WORK)/text.sum
 	python3 flow/views.py timing --reports $(VIEWS_REPORTS) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
 	  --def $(VIEWS_FINAL)/$(TOP).def --step $(VIEWS_STEP) --out $@
 
-$(VIEWS_REPORTS)/ir/VDD.rpt $(VIEWS_REPORTS)/ir/VSS.rpt &: $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef
-	$(views_env) VIEWS_SPEF=$< VIEWS_SDC=$(views_sdc_func) VIEWS_REPORTS=$(VIEWS_REPORTS)/ir \
-	  $(PNR_CMD) -log $(VIEWS_WORK)/ir.log flow/views_ir.tcl > /dev/null || (tail -20 $(VIEWS_WORK)/ir.log; exit 1)
+# Static drop at the typical corner with the kit's resistances, fed at the
+# TopMetal1 pins: in the functional mode at the timer's default activity,
+# and in scan shift with the activity of the last 300 cycles of the scan
+# flush on the step's netlist
+views_ir = $(views_env) VIEWS_SPEF=$< VIEWS_REPORTS=$(VIEWS_REPORTS)/ir VIEWS_ACTIVITY=$(1) VIEWS_SDC=$(views_sdc_$(2)) \
+  $(3) $(PNR_CMD) -log $(VIEWS_WORK)/ir_$(1).log flow/views_ir.tcl > /dev/null || (tail -20 $(VIEWS_WORK)/ir_$(1).log; exit 1)
 
-$(VIEWS_DIR)/ir.txt: $(VIEWS_REPORTS)/ir/VDD.rpt $(VIEWS_REPORTS)/ir/VSS.rpt
-	python3 flow/views.py ir --reports $(VIEWS_REPORTS)/ir --def $(VIEWS_FINAL)/$(TOP).def --step $(VIEWS_STEP) --out $@
+$(VIEWS_WORK)/shift.vcd: $(VIEWS_WORK)/scan.sum
+	SCAN_OUT=$(VIEWS_WORK)/scan SCAN_VCD=$@ checks/scan_shift.sh $(VIEWS_FINAL)/$(TOP).v || { rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/$(TOP)_pins.txt: $(VIEWS_WORK)/inputs.sum
+$(VIEWS_REPORTS)/ir/default/VDD.rpt $(VIEWS_REPORTS)/ir/default/VSS.rpt &: $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef $(VIEWS_WORK)/ir.sum
+	$(call views_ir,default,func)
+
+$(VIEWS_REPORTS)/ir/shift/VDD.rpt $(VIEWS_REPORTS)/ir/shift/VSS.rpt &: $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef $(VIEWS_WORK)/ir.sum \
+  $(VIEWS_WORK)/shift.vcd
+	$(call views_ir,shift,shift,VIEWS_VCD=$(VIEWS_WORK)/shift.vcd VIEWS_VCD_SCOPE=scan_shift_tb/dut)
+
+$(VIEWS_DIR)/ir.txt: $(foreach activity,default shift,$(foreach net,VDD VSS,$(VIEWS_REPORTS)/ir/$(activity)/$(net).rpt)) \
+  $(VIEWS_WORK)/text.sum
+	python3 flow/views.py ir --reports $(VIEWS_REPORTS)/ir --signoff runs/ir_signoff.csv \
+	  --def $(VIEWS_FINAL)/$(TOP).def --step $(VIEWS_STEP) --out $@
+
+$(VIEWS_DIR)/$(TOP)_pins.txt: $(VIEWS_WORK)/text.sum
 	python3 flow/views.py pins --def $(VIEWS_FINAL)/$(TOP).def --step $(VIEWS_STEP) --out $@
+
+# The workload's drop on this flow's grid model, with each instance's power
+# from a sign-off run of the same layout (IR_RUN names its folder)
+IR_RUN ?=
+IR_COMPARE := build/ir_compare/$(notdir $(IR_RUN))
+.PHONY: ir-compare
+ir-compare:
+	@test -f "$(IR_RUN)/power/instances.tsv" -a -f "$(IR_RUN)/layout/final.odb" || \
+	  (echo "ir: FAIL no sign-off power and database in '$(IR_RUN)'"; exit 1)
+	@mkdir -p $(IR_COMPARE)
+	@COMPARE_ODB=$(IR_RUN)/layout/final.odb COMPARE_POWER=$(IR_RUN)/power/instances.tsv COMPARE_REPORTS=$(IR_COMPARE) \
+	  $(OPENROAD) -exit -no_splash -threads $(NUM_THREADS) flow/ir_compare.tcl > $(IR_COMPARE)/compare.log 2>&1 || \
+	  (tail -5 $(IR_COMPARE)/compare.log; exit 1)
+	@grep '^ir: ' $(IR_COMPARE)/compare.log
+	@for net in VDD VSS; do echo "ir: $$net $$(grep -h -E '^(Worstcase IR drop|Percentage drop)' $(IR_COMPARE)/$$net.rpt | tr -s ' ' | tr '\n' ' ')"; done
 
 # The flow at full size through the final views, the floorplan check and the
 # early sign-off on the placed DEF. CI_CHECKS names further check targets.

@@ -6,7 +6,7 @@ netlist=$(realpath -m "${1:?usage: scan_shift.sh NETLIST.v}")
 source "$(dirname "$0")/common.sh"
 
 [ -f "$netlist" ] || fail "no netlist $netlist"
-out=build/checks/scan
+out=${SCAN_OUT:-build/checks/scan}
 mkdir -p "$out"
 
 # Every scan flop of the netlist must be found on some chain
@@ -19,4 +19,6 @@ flops=$(grep -c -E '^ *sg13g2_sdf[a-z]*_[0-9]+ ' "$netlist")
   echo "+define+FUNCTIONAL"
   printf '%s\n' "${kit_models[@]}" "$netlist" checks/scan_shift_tb.sv
 } > "$out/files.f"
-simulate "$out/files.f" scan_shift_tb "$out/sim.log" "+flops=$flops"
+dump=()
+[ -z "${SCAN_VCD:-}" ] || dump=("+vcd=$(realpath -m "$SCAN_VCD")")
+simulate "$out/files.f" scan_shift_tb "$out/sim.log" "+flops=$flops" "${dump[@]}"

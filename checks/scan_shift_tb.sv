@@ -64,12 +64,18 @@ module scan_shift_tb;
   int expected_flops = 0;
   int errors = 0;
 
+  // With +vcd=FILE the last cycles of the pseudo-random part are dumped, when
+  // every flop of every chain holds random bits, for the power in shift
+  localparam int DUMP_FROM = 2700;
+  string vcd_file = "";
+
   initial begin
     int lengths [CHAINS];
     int total;
     int shortest;
     int longest;
 
+    void'($value$plusargs("vcd=%s", vcd_file));
     if (!$value$plusargs("flops=%d", expected_flops)) begin
       $display("scan: no +flops given");
       $fatal(1);
@@ -91,6 +97,10 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < PATTERN_CYCLES; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = pattern[chain][cycle];
+      end
+      if (vcd_file != "" && cycle == DUMP_FROM) begin
+        $dumpfile(vcd_file);
+        $dumpvars(0, dut);
       end
       @(negedge clk);
       observed[cycle] = scan_out;

@@ -1,4 +1,5 @@
-# Static IR drop of each rail at the typical corner, in the functional mode
+# Static IR drop of each rail at the typical corner, at the timer's default
+# activity or at that of a VCD
 
 set_thread_count $::env(NUM_THREADS)
 read_liberty $::env(CELL_LIB_TYP)
@@ -11,18 +12,20 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-# No workload activity reaches the layout flow, so power comes from the
-# timer's default activity, 0.1 transitions a clock at every input, carried
-# through the logic. On r16 that gives about four times the workload's power.
-set reports $::env(VIEWS_REPORTS)
+set activity $::env(VIEWS_ACTIVITY)
+set reports $::env(VIEWS_REPORTS)/$activity
 file mkdir $reports
-report_power > $reports/power.rpt
 
-# The sources are the tool's default. A source every 10 um along each pin
-# shape instead gave the same worst drop on r16.
-foreach net {VDD VSS} {
-  with_output_to_variable text [list analyze_power_grid -net $net -voltage_file $reports/$net.csv]
-  set handle [open $reports/$net.rpt w]
-  puts -nonewline $handle $text
-  close $handle
+source flow/ir_grid.tcl
+use_kit_resistances $::env(TECH_LEF) $reports/resistance.txt
+write_sources $reports
+
+# Activity
+# Without a VCD the timer's default applies, 0.1 transitions a clock at
+# every input, carried through the logic
+if {[info exists ::env(VIEWS_VCD)]} {
+  read_vcd -scope $::env(VIEWS_VCD_SCOPE) $::env(VIEWS_VCD)
+  report_activity_annotation > $reports/annotation.rpt
 }
+report_power > $reports/power.rpt
+analyze_rails $reports
