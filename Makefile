@@ -361,7 +361,7 @@ FORCE:
 
 # Equivalence of the furthest layout's netlist to the RTL; EQUIV_LAYOUT picks
 # another layout (.odb or .def). The proof's commands are in tools/.
-CHECKS_DIR := build/checks
+CHECKS_DIR = build/checks/$(OWN_STEP)
 EQUIV_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/route.odb $(BUILD)/place.odb))
 
 .PHONY: equiv
@@ -374,34 +374,48 @@ equiv:
 
 # The project's own checks of the targets that sign-off does not measure.
 # Each prints one PASS or FAIL line; checks/README.rst lists them.
+# OWN_STEP=b_step points the layout checks at the B-step's layout.
+OWN_STEP ?= a_step
+ifeq ($(OWN_STEP),b_step)
+SCAN_LAYOUT ?= build/bstep/final/$(TOP).def
+INSERTION_LAYOUT ?= build/bstep/eco3.odb
+INSERTION_SPEF ?= build/bstep/eco3_slow.spef
+HOLD_LAYOUT ?= build/bstep/eco3.odb
+else
 SCAN_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/route.def $(BUILD)/place.def))
 INSERTION_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/grt.odb $(BUILD)/cts.odb))
+INSERTION_SPEF ?= $(wildcard $(BUILD)/timing/slow.spef)
 HOLD_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/grt.odb $(BUILD)/cts.odb))
+endif
 OWN_CHECKS := check-scan check-xprop check-insertion check-hold-area check-latency
+LAYOUT_CHECKS := check-scan check-insertion check-hold-area
 export SIM_CMD
 
 # A layout check passes only on its own PASS line
 define layout_check
 	@mkdir -p $(CHECKS_DIR)
 	@test -n "$(2)" || (echo "$(3): FAIL no layout"; exit 1)
+	@echo "$(3): $(OWN_STEP) layout $(2)"
 	@CHECK_LAYOUT=$(2) $(PNR_CMD) checks/$(1).tcl > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
 	  grep '^$(3): ' $(CHECKS_DIR)/$(1).log || echo "$(3): FAIL no verdict, see $(CHECKS_DIR)/$(1).log"; \
 	  test $$status -eq 0 && grep -q '^$(3): PASS' $(CHECKS_DIR)/$(1).log
 endef
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks own-checks-b $(OWN_CHECKS)
 check-scan:
 	@mkdir -p $(CHECKS_DIR)
 	@test -n "$(SCAN_LAYOUT)" || (echo "scan: FAIL no layout"; exit 1)
+	@echo "scan: $(OWN_STEP) layout $(SCAN_LAYOUT)"
 	@NETLIST_LAYOUT=$(SCAN_LAYOUT) NETLIST_OUT=$(CHECKS_DIR)/scan_layout.v $(PNR_CMD) checks/write_netlist.tcl \
 	  > $(CHECKS_DIR)/scan_netlist.log 2>&1 || (echo "scan: FAIL no netlist from $(SCAN_LAYOUT)"; exit 1)
-	@checks/scan_shift.sh $(CHECKS_DIR)/scan_layout.v
+	@SCAN_OUT=$(CHECKS_DIR)/scan checks/scan_shift.sh $(CHECKS_DIR)/scan_layout.v
 
 check-xprop:
 	@checks/xprop.sh
 
-# Insertion is read at sign-off's maximum RC when the timing stage has run
-check-insertion: export CHECK_SPEF := $(wildcard $(BUILD)/timing/slow.spef)
+# Insertion is read at sign-off's maximum RC where the step's extraction at
+# that RC exists
+check-insertion: export CHECK_SPEF := $(INSERTION_SPEF)
 check-insertion:
 	$(call layout_check,insertion_delay,$(INSERTION_LAYOUT),insertion)
 
@@ -411,13 +425,22 @@ check-hold-area:
 check-latency:
 	@checks/latency.sh
 
-# Every check runs, and the target fails if any of them did
+# Every check runs, and the target fails if any of them did. The B-step
+# keeps the A-step's logic (sign-off's frozen check), so only the layout
+# checks run again on its layout.
 own-checks:
 	@failed=""; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	test -z "$$failed" || (echo "own checks failed:$$failed"; exit 1)
+
+own-checks-b:
+	@failed=""; \
+	for target in $(LAYOUT_CHECKS) check-sram-origin; do \
+	  $(MAKE) --no-print-directory OWN_STEP=b_step $$target || failed="$$failed $$target"; \
+	done; \
+	test -z "$$failed" || (echo "own checks of the B-step failed:$$failed"; exit 1)
 
 # B-step reliability ECO, a script on the routed A-step database. ASTEP_ODB
 # can name a copy of an A-step layout, which is then taken as it is.
@@ -508,4 +531,4 @@ signoff: final views bstep
 	signoff run signoff/$(TOP).toml -j 6 --release --out $(SIGNOFF_OUT)/a_step
 	signoff run signoff/$(TOP)_b.toml -j 6 --release --out $(SIGNOFF_OUT)/b_step
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory check-sram-origin
+	$(MAKE) --no-print-directory own-checks-b
