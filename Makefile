@@ -143,7 +143,11 @@ TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/
 timing_scale_slow := 1.12
 timing_scale_fast := 0.88
 timing: $(TIMING_REPORTS)
-$(BUILD)/timing/nominal.spef: $(FINAL_DIR)/$(TOP).gds flow/views_extract.tcl
+$(BUILD)/timing/extract.sum: $(FINAL_DIR)/$(TOP).gds FORCE
+	$(call content_sum,$(FINAL_DIR)/$(TOP).def flow/views_extract.tcl tools/tools.mk,$(OPENROAD))
+$(BUILD)/timing/reports.sum: $(BUILD)/route.odb FORCE
+	$(call content_sum,$(BUILD)/route.odb flow/timing.tcl $(SDC_FILES) tools/tools.mk,$(PNR_CMD))
+$(BUILD)/timing/nominal.spef: $(BUILD)/timing/extract.sum
 	@mkdir -p $(dir $@)
 	VIEWS_DEF=$(FINAL_DIR)/$(TOP).def VIEWS_SPEF=$@.tmp $(OPENROAD) -exit -no_splash -threads $(NUM_THREADS) \
 	  flow/views_extract.tcl > $(BUILD)/timing/extract.log 2>&1 || (tail -20 $(BUILD)/timing/extract.log; exit 1)
@@ -154,7 +158,7 @@ $(BUILD)/timing/slow.spef $(BUILD)/timing/fast.spef: $(BUILD)/timing/%.spef: $(B
 	  { echo "timing: FAIL no capacitance unit of 1 PF in $<"; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 .SECONDEXPANSION:
-$(BUILD)/timing/%.rpt: $(BUILD)/route.odb $(BUILD)/timing/$$(lastword $$(subst _, ,$$*)).spef flow/timing.tcl $(SDC_FILES)
+$(BUILD)/timing/%.rpt: $(BUILD)/timing/$$(lastword $$(subst _, ,$$*)).spef $(BUILD)/timing/reports.sum
 	@mkdir -p $(dir $@)
 	TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
 	  TIMING_SPEF=$(BUILD)/timing/$(lastword $(subst _, ,$*)).spef \
@@ -461,7 +465,9 @@ $(BSTEP_DIR)/astep.sum: $(ASTEP_ODB) FORCE
 $(BSTEP_DIR)/astep_slow.spef: $(BSTEP_DIR)/astep.sum
 	BSTEP_LAYOUT=$(ASTEP_ODB) BSTEP_SPEF=$(BSTEP_DIR)/astep $(PNR_CMD) -log $(BSTEP_DIR)/astep.log eco/bstep_extract.tcl \
 	  > /dev/null || (tail -30 $(BSTEP_DIR)/astep.log; exit 1)
-$(BSTEP_DIR)/eco%_slow.spef: $(BSTEP_DIR)/eco%.odb eco/bstep_extract.tcl
+$(BSTEP_DIR)/extract.sum: FORCE
+	$(call content_sum,$(BSTEP_SCRIPTS) eco/bstep_extract.tcl,$(LAYOUT_SETTINGS))
+$(BSTEP_DIR)/eco%_slow.spef: $(BSTEP_DIR)/eco%.odb $(BSTEP_DIR)/extract.sum
 	BSTEP_LAYOUT=$< BSTEP_SPEF=$(BSTEP_DIR)/eco$* $(PNR_CMD) -log $(BSTEP_DIR)/eco$*_extract.log eco/bstep_extract.tcl \
 	  > /dev/null || (tail -30 $(BSTEP_DIR)/eco$*_extract.log; exit 1)
 
@@ -481,11 +487,13 @@ $(BSTEP_DIR)/eco3.odb: $(BSTEP_DIR)/eco2_slow.spef
 	  $(PNR_CMD) -log $(BSTEP_DIR)/eco3.log eco/bstep.tcl > /dev/null || (tail -30 $(BSTEP_DIR)/eco3.log; exit 1)
 
 # Timing of each mode before and after the ECO
-$(BSTEP_DIR)/timing_astep_%.log: $(BSTEP_DIR)/astep_slow.spef eco/bstep_report.tcl $(BSTEP_SDC_FILES)
+$(BSTEP_DIR)/report.sum: FORCE
+	$(call content_sum,$(BSTEP_SCRIPTS) eco/bstep_report.tcl $(BSTEP_SDC_FILES),$(LAYOUT_SETTINGS))
+$(BSTEP_DIR)/timing_astep_%.log: $(BSTEP_DIR)/astep_slow.spef $(BSTEP_DIR)/report.sum
 	BSTEP_LAYOUT=$(ASTEP_ODB) BSTEP_SPEF=$(BSTEP_DIR)/astep BSTEP_MODE=$* BSTEP_LABEL=before BSTEP_DIR=$(BSTEP_DIR) \
 	  $(PNR_CMD) -log $@.tmp eco/bstep_report.tcl > /dev/null || (tail -30 $@.tmp; exit 1)
 	mv $@.tmp $@
-$(BSTEP_DIR)/timing_eco_%.log: $(BSTEP_DIR)/eco3_slow.spef eco/bstep_report.tcl $(BSTEP_SDC_FILES)
+$(BSTEP_DIR)/timing_eco_%.log: $(BSTEP_DIR)/eco3_slow.spef $(BSTEP_DIR)/report.sum
 	BSTEP_LAYOUT=$(BSTEP_DIR)/eco3.odb BSTEP_SPEF=$(BSTEP_DIR)/eco3 BSTEP_MODE=$* BSTEP_LABEL=after BSTEP_DIR=$(BSTEP_DIR) \
 	  $(PNR_CMD) -log $@.tmp eco/bstep_report.tcl > /dev/null || (tail -30 $@.tmp; exit 1)
 	mv $@.tmp $@
