@@ -29,7 +29,7 @@ export SRAM_LIBS_TYP := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_
 RTL_FILES ?= rtl/dim_pkg.sv $(filter-out rtl/dim_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
 
-.PHONY: all synth synth-units floorplan place cts grt route final timing check pictures ci-flow clean
+.PHONY: all synth synth-units floorplan place cts grt route final layout-picture timing check pictures ci-flow clean
 all: final
 
 # Each stage reruns when the content of its inputs changes: a stage's .sum
@@ -111,8 +111,7 @@ cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 
-# Final DEF and netlist, the GDS merged with the kit's layouts by KLayout, and
-# the layout picture drawn by OpenROAD
+# Final DEF and netlist, and the GDS merged with the kit's layouts by KLayout
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 FINAL_DIR := $(BUILD)/final
@@ -120,7 +119,7 @@ FIGURES := doc/figures
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
 
 $(BUILD)/final.sum: $(BUILD)/route.odb FORCE
-	$(call content_sum,$(BUILD)/route.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/final.tcl flow/gds_merge.py flow/picture.tcl $(KIT_GDS),$(LAYOUT_SETTINGS))
+	$(call content_sum,$(BUILD)/route.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/final.tcl flow/gds_merge.py $(KIT_GDS),$(LAYOUT_SETTINGS))
 
 $(FINAL_DIR)/$(TOP).gds: $(BUILD)/final.sum
 	$(PNR_CMD) -log $(BUILD)/final.log flow/final.tcl > /dev/null || (tail -30 $(BUILD)/final.log; exit 1)
@@ -128,11 +127,21 @@ $(FINAL_DIR)/$(TOP).gds: $(BUILD)/final.sum
 	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(KIT_GDS) --map $(PLATFORM_DIR)/sg13g2.map > $(BUILD)/gds.log 2>&1 \
 	  || (tail -20 $(BUILD)/gds.log; exit 1)
 	mv $@.tmp $@
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$(FIGURES)/layout.png PICTURE_WIDTH=320 \
-	  PICTURE_OPTIONS="Layers/Metal1 false Layers/Metal2 false Layers/Metal5 false Layers/TopMetal1 false" \
-	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/picture_final.log 2>&1
 
-final: $(FINAL_DIR)/$(TOP).gds timing
+# Layout picture of the final DEF, drawn by KLayout. Metal5 and TopMetal1
+# are left out, so the SRAM rows, channels and the cell band show.
+LAYOUT_PICTURE_OPTIONS := --fill "sg13g2_fill_*" --wires Metal2 Metal3 Metal4 --width 560
+$(BUILD)/layout_picture.sum: $(FINAL_DIR)/$(TOP).gds FORCE
+	$(call content_sum,$(FINAL_DIR)/$(TOP).def flow/layout_picture.py $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(LAYOUT_PICTURE_OPTIONS))
+
+$(FIGURES)/layout.png: $(BUILD)/layout_picture.sum
+	$(PYTHON_EXE) flow/layout_picture.py --def $(FINAL_DIR)/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	  $(LAYOUT_PICTURE_OPTIONS) --out $(BUILD)/layout.png > $(BUILD)/layout_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/layout_picture.log; exit 1)
+	mv $(BUILD)/layout.png $@
+
+layout-picture: $(FIGURES)/layout.png
+final: $(FINAL_DIR)/$(TOP).gds timing layout-picture
 
 # Timing of the routed layout in each mode at the slow and fast corners, as
 # sign-off times it: parasitics extracted by OpenROAD from the final DEF
