@@ -460,18 +460,36 @@ TopMetal2 to every strap.
      - 6.42 mV (0.54%), in the channel of delay line 7
      - r20, whole sign-off
    * - static drop at the timer's default activity (486 mW)
-     - 95.9 mV (7.99%) VDD, 101.0 mV (8.44%) VSS, in the north channels
+     - 15.8 mV (1.32%) VDD, 17.3 mV (1.44%) VSS
+     - r20, hand-off views
+   * - power in scan shift (25 MHz, typical corner)
+     - 62.4 mW, of which flip-flops 26.9 mW and clock tree 8.7 mW
+     - r20, hand-off views
+   * - static drop in scan shift
+     - 4.96 mV (0.41%) VDD, 5.50 mV (0.46%) VSS
      - r20, hand-off views
 
 The specification's limit is 2% per rail, which is 24 mV at 1.20 V. The
 chip's drop down to the straps adds to the block's own, because drops add
 across levels, so the chip's share has to be counted on top of these
 figures. The power comes from a simulation without cell delays, so glitch
-power is not included. The figure at default activity assumes 0.1
-transitions a clock at every input, which gives four times the workload's
-power, and it is pessimistic for that reason. It is still above the 2%
-limit, so the block's drop is signed off only for activity like the
-workload's. No figure was computed between the two.
+power is not included.
+
+``views/a_step/ir.txt`` and ``views/b_step/ir.txt`` give all of these for
+each step, with the layer resistances of the analysis. The figure at the
+default activity assumes 0.1 transitions a clock at every input, which
+gives four times the workload's power, and it is still within the limit.
+The scan-shift figures come from the last 300 cycles of the scan flush on
+the final netlist, with every flop shifting random data and every clock gate
+open. That is about the worst a test pattern can do, so the tester's supply
+can be planned for 62.4 mW (52 mA at 1.20 V) in shift. Capture cycles run at
+the functional logic's activity and were not analysed.
+
+The analyses take the technology LEF's sheet and cut resistances. The
+layout databases hold other values for the metals, which the platform's RC
+script writes for its estimates, so a grid analysis of the block must not
+take its resistances from them. A DEF read with the technology LEF is
+correct.
 
 Fill and density
 ================
