@@ -67,6 +67,8 @@ r20    2026-12-23  sign-off, whole      +0.07     0.00        +0.05             
 r20 B  2026-12-23  B-step ECO, whole    +0.07     0.00        +0.03                0      2.63
 r20    2026-12-23  release, whole       +0.07     0.00        +0.05                0      2.63
 r20 B  2026-12-23  release, whole       +0.07     0.00        +0.03                0      2.63
+r20    2026-12-24  release 1.0.1        +0.07     0.00        +0.05                0      2.63
+r20 B  2026-12-24  release 1.0.1        +0.07     0.00        +0.03                0      2.63
 r21    2026-12-23  global route         +0.26     0.00        +0.09      9
 r21    2026-12-23  detailed route       +0.05     0.00        +0.05                0
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
