@@ -1,5 +1,5 @@
 Release 1.0.1: the layout of 1.0 with a corrected IR report and own checks of both steps
-======================================================================================
+========================================================================================
 
 Release 1.0.1 is commit 16fa686. It keeps the layouts of release 1.0 and
 changes what is built around them: the hand-off IR report on the kit's
@@ -116,12 +116,12 @@ Hand-off IR
 
 The views built in this run give, on the kit's resistances (``ir.txt``):
 
-=======  ==================  ==================  ==================
-step     workload (sign-off) default, 486 mW     scan shift, 62.4 mW
-=======  ==================  ==================  ==================
-A-step   0.53% / 0.54%       1.32% / 1.44%       0.41% / 0.46%
-B-step   0.53% / 0.58%       1.32% / 1.42%       0.41% / 0.44%
-=======  ==================  ==================  ==================
+=======  ====================  ==================  ====================
+step     workload (sign-off)   default, 486 mW     scan shift, 62.4 mW
+=======  ====================  ==================  ====================
+A-step   0.53% / 0.54%         1.32% / 1.44%       0.41% / 0.46%
+B-step   0.53% / 0.58%         1.32% / 1.42%       0.41% / 0.44%
+=======  ====================  ==================  ====================
 
 (VDD / VSS; release 1.0's ``ir.txt`` gave 7.99% / 8.44% at the default
 activity on the A-step.) The workload figures are quoted from the
