@@ -400,8 +400,8 @@ INSERTION_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/grt.odb $
 INSERTION_SPEF ?= $(wildcard $(BUILD)/timing/slow.spef)
 HOLD_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/grt.odb $(BUILD)/cts.odb))
 endif
-OWN_CHECKS := check-scan check-xprop check-insertion check-hold-area check-latency
-LAYOUT_CHECKS := check-scan check-insertion check-hold-area
+OWN_CHECKS := check-scan check-xprop check-insertion check-hold-area check-latency check-footprint
+LAYOUT_CHECKS := check-scan check-insertion check-hold-area check-footprint
 export SIM_CMD
 
 # A layout check passes only on its own PASS line
@@ -437,6 +437,12 @@ check-hold-area:
 
 check-latency:
 	@checks/latency.sh
+
+# The abstract built by make views keeps release 1.0's outline, pins and pin order
+check-footprint:
+	@echo "footprint: $(OWN_STEP) views build/views/$(OWN_STEP)"
+	@python3 checks/footprint.py check --ref tests/cases/footprint_1.0.txt \
+	  build/views/$(OWN_STEP)/$(TOP).lef build/views/$(OWN_STEP)/$(TOP)_pins.txt
 
 # Every check runs, and the target fails if any of them did. The B-step
 # keeps the A-step's logic (sign-off's frozen check), so only the layout
