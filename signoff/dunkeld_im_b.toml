@@ -81,6 +81,11 @@ reason = "in scan mode the synchronizer is bypassed and the tester drives the cl
 [power]
 workload = "test=workload"
 
+# Release 1.1: 18% under release 1.0's 121.8 mW at the same workload and corner
+[[goal]]
+figure = "power_mw"
+max = 100
+
 # The kit's extra rules run on one core and had not finished after an hour on
 # this 2.1 x 3.0 mm core. A release of over 10,000 cells leaves them out too,
 # and every run prints that they were left out.
