@@ -1,5 +1,5 @@
-r21: where the power goes in release 1.0
-========================================
+r20: where the power goes in release 1.0
+=========================================
 
 Release 1.0 draws 121.8 mW at the testbench workload, typical corner, as
 sign-off's power check measures it on the routed A-step layout r20. Half of
