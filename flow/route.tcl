@@ -50,6 +50,15 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2
 # slower than sign-off's on the same layout, which is kept as the margin.
 repair_on_extraction $max_rules 0.0 -1 25 $::env(FLOW_DIR)/route_drc.rpt
 
+# Port budgets count from a register near the mean clock arrival, picked
+# when the constraints are read. Picked on the global route's estimates, it
+# sat 0.1 ns early at the routed fast corner on r22, and a scan input's hold
+# into a late gated branch went unseen, so the budgets are read again on the
+# routed wires before hold is repaired.
+extract_for_timing $min_rules
+read_constraints
+set_propagated_clock [all_clocks]
+
 # Hold at the fast corner's RC, with no setup work: a negative setup aim
 # ends that part at once, and hold repair keeps the setup slack it finds.
 # The SRAM inputs need up to 1.05 ns of hold, so their clock pins get 0.1 ns
