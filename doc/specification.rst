@@ -347,9 +347,203 @@ There is one clock, on port ``clk``. ``rst_n`` is sampled by a two-flop
 synchronizer, so the functional reset is asserted and released on clock edges;
 every other register uses its output as an asynchronous clear. In
 ``scan_mode`` the synchronizer is bypassed and the SRAM enables are held off.
-Clock gates are the kit's ``sg13g2_slgcp_1`` behind ``dim_clock_gate``, with the
-test enable on ``scan_en``: one for each lane's accumulators and drain copy, one
-for the solver and one for the detector's floors.
+
+Clock gates
+-----------
+
+Most wide registers load once a slot, once a segment or less often, so they
+run on gated clocks. Every gate is the kit's ``sg13g2_slgcp_1`` behind
+``dim_clock_gate``, with its test enable on ``scan_en``. The enable of a gate
+is the condition under which its registers load, so a gated register holds
+exactly the value it would hold on the free-running clock. Where the enable is
+exactly that condition the register has no hold multiplexer. Where one gate
+serves registers that load at different cycles (the two halves of a word, or
+the channels of the ``z`` register), its enable is the union of their
+conditions and each register keeps its own select.
+
+A gate in front of registers with an asynchronous clear is also open while the
+functional reset is asserted. The clear itself needs no clock, but a
+simulation that starts with the clear already asserted sees no falling edge
+of it, and those registers then take the clear only on a clock edge.
+
+The read-data register at an SRAM's pins loads only in the cycle after a read
+edge of its SRAM. The macro keeps ``A_DOUT`` from one read to the next,
+through writes and idle cycles, so from the first read on the register holds
+in every cycle the value that it would hold if it loaded every cycle. Before
+the first read its value is undefined either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+     - flops
+   * - ``u_lanes.g_lane[l].u_lane.u_acc_gate``, one a lane
+     - ``acc_re``, ``acc_im``
+     - an accumulation, move or clear, or reset
+     - 3,024
+   * - ``u_lanes.g_lane[l].u_lane.u_copy_gate``, one a lane
+     - ``copy_re``, ``copy_im``
+     - a move
+     - 3,024
+   * - ``u_lanes.g_z[c].u_z_gate``, one a channel
+     - ``z_data`` of channel ``c``
+     - the cycle that loads ``y``, or the cycle that writes channel ``c``'s ``z`` term
+     - 256
+   * - ``u_lanes.u_s_gate``
+     - ``s_sum_re``, ``s_sum_im``
+     - cycles 3 to 3 plus the last ``s`` cycle
+     - 68
+   * - ``u_solver.u_clock_gate``
+     - every solver register
+     - solver busy or a covariance waiting, or reset
+     - 2,100
+   * - ``u_detector.u_floor_gate``
+     - ``floor`` of every channel
+     - cycle 5 of a slot with a live position, or reset
+     - 192
+   * - ``u_detector.u_magnitude_gate``
+     - ``magnitude_i``, ``magnitude_q`` of every channel
+     - cycle 0 of a slot with a live position
+     - 256
+   * - ``u_detector.u_envelope_gate``
+     - ``envelope``, ``limit_env`` of every channel
+     - cycle 1 of a slot with a live position
+     - 288
+   * - ``u_detector.u_slope_gate``
+     - ``limit_slope``, ``hit_env``, ``slope``, ``envelope_prev``, ``diff`` of every channel
+     - cycle 2 of a slot with a live position
+     - 624
+   * - ``u_detector.u_compare_gate``
+     - ``step`` of every channel
+     - cycle 3 of a slot with a live position
+     - 200
+   * - ``u_detector.u_decide_gate``
+     - ``start_q``, ``end_q``, ``tail_q``
+     - cycle 4 of a slot with a live position
+     - 30
+   * - ``u_detector.u_output_gate``
+     - ``det_data`` and the ``pre_*`` and ``post_*`` descriptor fields
+     - the slot's last cycle
+     - 300
+   * - ``u_ingress.u_held_gate``
+     - ``held_data``, ``held_user``, ``held_last``
+     - a beat accepted (``s_axis_tvalid`` and ``s_axis_tready``)
+     - 259
+   * - ``u_ingress.u_live_gate``
+     - ``live_data``
+     - a data beat handed over to the live bus
+     - 256
+   * - ``u_ingress.u_config_gate``
+     - ``cfg_shadow``
+     - a configuration beat taken, or reset
+     - 37
+   * - ``u_chirp_queue.u_entry_gate``
+     - ``first_pos``, ``last_pos``, ``entry_bypass``
+     - a push, a TLAST or a pop
+     - 336
+   * - ``u_chirp_queue.u_age_gate``
+     - ``age``, ``has_last``, ``count``
+     - the slot's last cycle or a pop, or reset
+     - 181
+   * - ``u_delay_line.u_y_gate``
+     - ``y_data``
+     - the slot's last cycle
+     - 256
+   * - ``u_delay_line.g_channel[c].u_bank.u_command_gate``, one a bank
+     - ``pin_addr``, ``pin_half``
+     - a write or read command
+     - 80
+   * - ``u_delay_line.g_channel[c].u_bank.u_sample_gate``, one a bank
+     - ``pin_sample``
+     - a write command
+     - 256
+   * - ``u_delay_line.g_channel[c].u_bank.u_rdata_gate``, one a bank
+     - ``pin_rdata``
+     - the cycle after a read edge
+     - 512
+   * - ``u_read_sequencer.u_vector_gate``
+     - ``current_vector``
+     - a swap at the slot's end, or a head vector load landing
+     - 256
+   * - ``u_read_sequencer.u_projection_gate``
+     - ``proj_vector``
+     - the slot's last cycle
+     - 256
+   * - ``u_vector_queue.u_write_gate``
+     - ``write_high_held``, ``write_slot_held``
+     - a solver write
+     - 134
+   * - ``u_vector_queue.u_load_low_gate``, ``u_load_high_gate``
+     - ``load_data``, low and high half of each quarter
+     - load stage 2 and load stage 3
+     - 256
+   * - ``u_vector_queue.u_ready_gate``
+     - ``ready``
+     - the high half of a write (set) or an allocation (clear), or reset
+     - 64
+   * - ``u_vector_queue.g_quarter[n].u_address_gate``, one a quarter
+     - ``pin_addr``
+     - a write or a load issued
+     - 24
+   * - ``u_vector_queue.g_quarter[n].u_low_gate``, ``u_high_gate``
+     - ``pin_wdata``, low and high half
+     - a solver write, and the cycle after it
+     - 256
+   * - ``u_vector_queue.g_quarter[n].u_rdata_gate``
+     - ``pin_rdata``
+     - load stage 1, the cycle after the read edge
+     - 256
+   * - ``u_cov_store.u_entry_gate``
+     - ``entry_re``, ``entry_im``
+     - drain in its scan or write state
+     - 84
+   * - ``u_cov_store.u_diagonal_gate``
+     - ``max_diagonal``
+     - drain claimed, or a diagonal entry in the scan, or reset
+     - 42
+   * - ``u_cov_store.u_word_gate``
+     - ``write_data``
+     - an entry of the write pass
+     - 64
+   * - ``u_cov_store.u_rdata_gate``
+     - ``sol_rdata``
+     - the cycle after a solver read
+     - 64
+   * - ``u_egress.g_buffer[n].u_buffer_gate``, one an entry
+     - ``buffer_data``, ``buffer_flags`` of entry ``n``
+     - ``z_valid`` with the write pointer at ``n``
+     - 780
+   * - ``u_descriptor.u_pin_gate``
+     - ``pin_entry``
+     - the cycle after a fetch
+     - 27
+   * - ``u_descriptor.u_head_gate``, ``u_next_gate``
+     - head and next descriptor
+     - a pop or a fetch landing, as each register loads
+     - 56
+
+Flop counts are those of release 1.0's synthesized netlist (run r20), which
+drops constant bits.
+
+The egress register stays on the free-running clock. It loads whenever it is
+empty or ``m_axis_tready`` is high, which is nearly every cycle under the
+workload, and that condition comes from the port with the shortest budget.
+The lanes' operand and product registers change in nearly every cycle and
+are not gated either.
+
+Each gate is placed beside the registers it drives, the bank gates of the
+delay and vector SRAMs with the pin registers under their SRAMs. Like the
+lane, solver and floor gates, every gate hangs on the ungated tree as a sink
+of the top tree, and the clock tree stage builds and balances the branch
+below it like any other branch, so gated registers meet the same insertion
+and skew targets as the rest. No SRAM clock pin sits behind a gate.
+
+In scan shift ``scan_en`` opens every gate, so every scan flop shifts on every
+pulse of ``scan_clk``. In capture ``scan_en`` is low and the functional enable
+decides. A gated bank then captures only where its enable, computed from the
+shifted-in state, is high, and keeps its shifted-in value otherwise.
 
 Sizes and margins
 =================
