@@ -117,12 +117,53 @@ module dim_detector
     end
   end
 
-  // Floor clock
+  // Stage clocks
+  logic magnitude_clk;
+  logic envelope_clk;
+  logic slope_clk;
+  logic compare_clk;
+  logic decide_clk;
   logic floor_clk;
 
-  // The gate also opens during reset, so the floors see a clock edge while the
-  // clear is asserted. A simulator that starts with the clear already low and
-  // the gate shut would otherwise leave them at their power-up value.
+  dim_clock_gate u_magnitude_gate (
+    .clk       (clk),
+    .enable    (stage_magnitude),
+    .scan_en   (scan_en),
+    .gated_clk (magnitude_clk)
+  );
+
+  dim_clock_gate u_envelope_gate (
+    .clk       (clk),
+    .enable    (stage_envelope),
+    .scan_en   (scan_en),
+    .gated_clk (envelope_clk)
+  );
+
+  dim_clock_gate u_slope_gate (
+    .clk       (clk),
+    .enable    (stage_slope),
+    .scan_en   (scan_en),
+    .gated_clk (slope_clk)
+  );
+
+  dim_clock_gate u_compare_gate (
+    .clk       (clk),
+    .enable    (stage_compare),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clk)
+  );
+
+  dim_clock_gate u_decide_gate (
+    .clk       (clk),
+    .enable    (stage_decide),
+    .scan_en   (scan_en),
+    .gated_clk (decide_clk)
+  );
+
+  // The floor gate also opens during reset, so the floors see a clock edge
+  // while the clear is asserted. A simulator that starts with the clear
+  // already low and the gate shut would otherwise leave them at their
+  // power-up value.
   dim_clock_gate u_floor_gate (
     .clk       (clk),
     .enable    (stage_floor | ~reset_n),
@@ -137,11 +178,12 @@ module dim_detector
   for (genvar c = 0; c < CHANNELS; c++) begin : gen_channel
     dim_detector_channel u_channel (
       .clk             (clk),
+      .magnitude_clk   (magnitude_clk),
+      .envelope_clk    (envelope_clk),
+      .slope_clk       (slope_clk),
+      .compare_clk     (compare_clk),
       .floor_clk       (floor_clk),
       .reset_n         (reset_n),
-      .stage_magnitude (stage_magnitude),
-      .stage_envelope  (stage_envelope),
-      .stage_slope     (stage_slope),
       .stage_compare   (stage_compare),
       .select_slope    (select_slope),
       .sample          (live_data[32*c +: 32]),
@@ -222,12 +264,10 @@ module dim_detector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_decide) begin
-      start_q <= live_pos - POS_BITS'(clip);
-      end_q <= new_end;
-      tail_q <= (vote | ~end_ahead[POS_BITS-1]) ? live_pos : burst_end;
-    end
+  always_ff @(posedge decide_clk) begin
+    start_q <= live_pos - POS_BITS'(clip);
+    end_q <= new_end;
+    tail_q <= (vote | ~end_ahead[POS_BITS-1]) ? live_pos : burst_end;
   end
 
   // Steps 2 to 5 at the end of the slot
@@ -278,18 +318,25 @@ module dim_detector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_last) begin
-      det_data <= live_data;
-      pre_first <= segment_start;
-      pre_last <= gap_close_q ? burst_end : segment_start + POS_BITS'(SEGMENT_POSITIONS - 1);
-      pre_has_vote <= segment_has_vote;
-      pre_continuation <= segment_continues;
-      post_first <= next_start;
-      post_last <= tail_q;
-      post_has_vote <= next_has_vote;
-      post_continuation <= next_continues;
-    end
+  logic output_clk;
+
+  dim_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (slot_last),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    det_data <= live_data;
+    pre_first <= segment_start;
+    pre_last <= gap_close_q ? burst_end : segment_start + POS_BITS'(SEGMENT_POSITIONS - 1);
+    pre_has_vote <= segment_has_vote;
+    pre_continuation <= segment_continues;
+    post_first <= next_start;
+    post_last <= tail_q;
+    post_has_vote <= next_has_vote;
+    post_continuation <= next_continues;
   end
 
 endmodule

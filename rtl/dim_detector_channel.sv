@@ -2,15 +2,17 @@
 // The work for a live position is spread over the first cycles of its slot,
 // one stage a cycle, so each stage fits one clock at any lane count. One
 // multiplier forms both threshold limits, the envelope's in cycle 1 and the
-// slope's in cycle 2. The floor registers run on the detector's gated clock,
-// which pulses once, at the end of cycle 5, in a slot with a live position.
+// slope's in cycle 2. Each stage's registers run on a gated clock of the
+// detector that pulses once, at the end of the stage's cycle, in a slot with a
+// live position; the floor's pulses at the end of cycle 5.
 module dim_detector_channel (
   input  logic        clk,
+  input  logic        magnitude_clk,
+  input  logic        envelope_clk,
+  input  logic        slope_clk,
+  input  logic        compare_clk,
   input  logic        floor_clk,
   input  logic        reset_n,
-  input  logic        stage_magnitude,
-  input  logic        stage_envelope,
-  input  logic        stage_slope,
   input  logic        stage_compare,
   input  logic        select_slope,
   input  logic [31:0] sample,
@@ -41,11 +43,9 @@ module dim_detector_channel (
   assign sample_i = sample[15:0];
   assign sample_q = sample[31:16];
 
-  always_ff @(posedge clk) begin
-    if (stage_magnitude) begin
-      magnitude_i <= sample_i[15] ? 16'(-sample_i) : 16'(sample_i);
-      magnitude_q <= sample_q[15] ? 16'(-sample_q) : 16'(sample_q);
-    end
+  always_ff @(posedge magnitude_clk) begin
+    magnitude_i <= sample_i[15] ? 16'(-sample_i) : 16'(sample_i);
+    magnitude_q <= sample_q[15] ? 16'(-sample_q) : 16'(sample_q);
   end
 
   // Envelope and limits
@@ -57,23 +57,19 @@ module dim_detector_channel (
   assign smaller = (magnitude_i > magnitude_q) ? magnitude_q : magnitude_i;
   assign limit = (select_slope ? thr_slope : thr_env) * floor[23:8];
 
-  always_ff @(posedge clk) begin
-    if (stage_envelope) begin
-      envelope <= larger + (smaller >> 1);
-      limit_env <= limit;
-    end
+  always_ff @(posedge envelope_clk) begin
+    envelope <= larger + (smaller >> 1);
+    limit_env <= limit;
   end
 
   // Slope and floor difference
-  always_ff @(posedge clk) begin
-    if (stage_slope) begin
-      limit_slope <= limit;
-      hit_env <= ({envelope, 4'd0} > limit_env);
-      slope <= first ? 16'd0 :
-               (envelope > envelope_prev) ? envelope - envelope_prev : envelope_prev - envelope;
-      envelope_prev <= envelope;
-      diff <= $signed({1'b0, envelope, 8'd0}) - $signed({1'b0, floor});
-    end
+  always_ff @(posedge slope_clk) begin
+    limit_slope <= limit;
+    hit_env <= ({envelope, 4'd0} > limit_env);
+    slope <= first ? 16'd0 :
+             (envelope > envelope_prev) ? envelope - envelope_prev : envelope_prev - envelope;
+    envelope_prev <= envelope;
+    diff <= $signed({1'b0, envelope, 8'd0}) - $signed({1'b0, floor});
   end
 
   // Hit
@@ -87,10 +83,8 @@ module dim_detector_channel (
 
   // The inside-burst shift of TAU + 4 is applied as a further shift by 4 in
   // the floor stage; two arithmetic shifts in a row round exactly as one.
-  always_ff @(posedge clk) begin
-    if (stage_compare) begin
-      step <= diff >>> tau;
-    end
+  always_ff @(posedge compare_clk) begin
+    step <= diff >>> tau;
   end
 
   // Floor
