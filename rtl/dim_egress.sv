@@ -5,6 +5,7 @@
 module dim_egress (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
 
   input  logic         z_valid,
   input  logic [255:0] z_data,
@@ -74,10 +75,20 @@ module dim_egress (
   assign buffer_pop = egress_load & from_buffer;
   assign buffer_push = z_valid & ~(egress_load & buffer_empty);
 
-  always_ff @(posedge clk) begin
-    if (z_valid) begin
-      buffer_data[buffer_write] <= z_data;
-      buffer_flags[buffer_write] <= z_flags;
+  // Each entry has a gate of its own, open when z_valid writes that entry
+  for (genvar n = 0; n < 3; n++) begin : g_buffer
+    logic entry_clk;
+
+    dim_clock_gate u_buffer_gate (
+      .clk       (clk),
+      .enable    (z_valid & (buffer_write == 2'(n))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer_data[n] <= z_data;
+      buffer_flags[n] <= z_flags;
     end
   end
 

@@ -395,6 +395,7 @@ module dunkeld_im #(
   dim_egress u_egress (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .z_valid          (z_valid),
     .z_data           (z_data),
     .z_flags          (z_flags),

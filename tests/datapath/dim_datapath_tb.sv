@@ -15,6 +15,7 @@ module dim_datapath_tb #(
   logic clk = 1'b0;
   logic reset_n = 1'b0;
   logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
 
   always #4 clk = ~clk;
 
@@ -236,6 +237,7 @@ module dim_datapath_tb #(
   dim_egress u_egress (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .z_valid          (z_valid),
     .z_data           (z_data),
     .z_flags          (z_flags),

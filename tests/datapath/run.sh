@@ -7,12 +7,14 @@ slot_cycles=${1:-8}
 [ $# -gt 0 ] && shift
 tests=${*:-"delay fullrate halfrate backpressure holdoff ingress latevector"}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 build=$root/build/datapath/sim_$slot_cycles
 
 mkdir -p "$build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN +define+FUNCTIONAL \
   --top-module dim_datapath_tb -GSLOT_CYCLES="$slot_cycles" -GLANE_CYCLES="${LANE_CYCLES:-18}" --Mdir "$build" -o tb \
-  "$root/rtl/dim_pkg.sv" "$root/rtl/dim_slot_timer.sv" \
+  "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
+  "$root/rtl/dim_pkg.sv" "$root/rtl/dim_slot_timer.sv" "$root/rtl/dim_clock_gate.sv" \
   "$root/rtl/dim_sram_512x64.sv" "$root/rtl/dim_sram_64x64.sv" \
   "$root/rtl/dim_ingress.sv" "$root/rtl/dim_chirp_queue.sv" \
   "$root/rtl/dim_delay_bank.sv" "$root/rtl/dim_delay_line.sv" \
