@@ -5,6 +5,7 @@ module dim_delay_bank (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        command_write,
   input  logic        command_read,
@@ -19,6 +20,7 @@ module dim_delay_bank (
   logic        pin_enable;
   logic        pin_write;
   logic        pin_read;
+  logic        read_landing;
   logic [8:0]  pin_addr;
   logic        pin_half;
   logic [31:0] pin_sample;
@@ -32,21 +34,50 @@ module dim_delay_bank (
       pin_enable <= 1'b0;
       pin_write <= 1'b0;
       pin_read <= 1'b0;
+      read_landing <= 1'b0;
     end else begin
       pin_enable <= command_write | command_read;
       pin_write <= command_write;
       pin_read <= command_read;
+      read_landing <= pin_read;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_write | command_read) begin
-      pin_addr <= command_addr;
-      pin_half <= command_half;
-    end
-    if (command_write) begin
-      pin_sample <= write_sample;
-    end
+  // Pin register clocks
+  logic command_clk;
+  logic sample_clk;
+  logic rdata_clk;
+
+  dim_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (command_write | command_read),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  dim_clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (command_write),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
+  // The macro holds A_DOUT from one read to the next, so the read register
+  // only needs the edge after a read to hold what A_DOUT shows.
+  dim_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (read_landing),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    pin_addr <= command_addr;
+    pin_half <= command_half;
+  end
+
+  always_ff @(posedge sample_clk) begin
+    pin_sample <= write_sample;
   end
 
   // The scan flops of the pin registers shift random values, so the enable is
@@ -65,7 +96,7 @@ module dim_delay_bank (
   );
 
   // Read data straight into a register, then the half select
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rdata_clk) begin
     pin_rdata <= sram_rdata;
   end
 

@@ -9,6 +9,7 @@ module dim_delay_line #(
   input  logic                         clk,
   input  logic                         reset_n,
   input  logic                         scan_mode,
+  input  logic                         scan_en,
   input  logic [4:0]                   slot_phase,
   input  logic                         slot_last,
 
@@ -64,6 +65,7 @@ module dim_delay_line #(
       .clk           (clk),
       .reset_n       (reset_n),
       .scan_mode     (scan_mode),
+      .scan_en       (scan_en),
       .command_write (command_write),
       .command_read  (command_read),
       .command_addr  (command_addr),
@@ -82,10 +84,19 @@ module dim_delay_line #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_last) begin
-      y_data <= read_samples;
-    end
+  // y_data loads in every slot, read or not: between reads it shows the last
+  // read word, which reaches m_axis_tdata while m_axis_tvalid is low.
+  logic y_clk;
+
+  dim_clock_gate u_y_gate (
+    .clk       (clk),
+    .enable    (slot_last),
+    .scan_en   (scan_en),
+    .gated_clk (y_clk)
+  );
+
+  always_ff @(posedge y_clk) begin
+    y_data <= read_samples;
   end
 
 endmodule

@@ -223,6 +223,7 @@ module dunkeld_im #(
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .slot_phase (slot_phase),
     .slot_last  (slot_last),
     .live_valid (live_valid),
