@@ -9,6 +9,7 @@
 module dim_read_sequencer (
   input  logic                             clk,
   input  logic                             reset_n,
+  input  logic                             scan_en,
   input  logic [4:0]                       slot_phase,
   input  logic                             slot_last,
 
@@ -222,10 +223,17 @@ module dim_read_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (swap_now | (done_head & ~swap_pending)) begin
-      current_vector <= vec_load_data;
-    end
+  logic vector_clk;
+
+  dim_clock_gate u_vector_gate (
+    .clk       (clk),
+    .enable    (swap_now | (done_head & ~swap_pending)),
+    .scan_en   (scan_en),
+    .gated_clk (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
+    current_vector <= vec_load_data;
   end
 
   // Projection bus, one slot behind the rd bus
@@ -249,10 +257,17 @@ module dim_read_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_last) begin
-      proj_vector <= (rd_valid & rd_apply) ? current_vector : '0;
-    end
+  logic projection_clk;
+
+  dim_clock_gate u_projection_gate (
+    .clk       (clk),
+    .enable    (slot_last),
+    .scan_en   (scan_en),
+    .gated_clk (projection_clk)
+  );
+
+  always_ff @(posedge projection_clk) begin
+    proj_vector <= (rd_valid & rd_apply) ? current_vector : '0;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module dim_vector_queue (
   input  logic                             clk,
   input  logic                             reset_n,
   input  logic                             scan_mode,
+  input  logic                             scan_en,
 
   input  logic                             alloc_valid,
   input  logic [dim_pkg::SLOT_ID_BITS-1:0] alloc_slot,
@@ -39,12 +40,19 @@ module dim_vector_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      write_slot_held <= write_slot;
-      for (int n = 0; n < 4; n++) begin
-        write_high_held[32*n +: 32] <= write_data[64*n+32 +: 32];
-      end
+  logic write_clk;
+
+  dim_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_slot_held <= write_slot;
+    for (int n = 0; n < 4; n++) begin
+      write_high_held[32*n +: 32] <= write_data[64*n+32 +: 32];
     end
   end
 
@@ -89,6 +97,24 @@ module dim_vector_queue (
   assign command_address_load = write | load_issue;
   assign command_addr = write ? write_slot : load_issue_slot;
 
+  // Load data clocks, low halves in load stage 2 and high halves in stage 3
+  logic load_low_clk;
+  logic load_high_clk;
+
+  dim_clock_gate u_load_low_gate (
+    .clk       (clk),
+    .enable    (load_stage[2]),
+    .scan_en   (scan_en),
+    .gated_clk (load_low_clk)
+  );
+
+  dim_clock_gate u_load_high_gate (
+    .clk       (clk),
+    .enable    (load_stage[3]),
+    .scan_en   (scan_en),
+    .gated_clk (load_high_clk)
+  );
+
   // Quarters
   for (genvar n = 0; n < 4; n++) begin : g_quarter
     logic        pin_enable;
@@ -116,16 +142,52 @@ module dim_vector_queue (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (command_address_load) begin
-        pin_addr <= command_addr;
-      end
-      if (write) begin
-        pin_wdata[31:0] <= write_path;
-      end
-      if (write_high) begin
-        pin_wdata[63:32] <= write_path;
-      end
+    // Pin register clocks
+    logic address_clk;
+    logic low_clk;
+    logic high_clk;
+    logic rdata_clk;
+
+    dim_clock_gate u_address_gate (
+      .clk       (clk),
+      .enable    (command_address_load),
+      .scan_en   (scan_en),
+      .gated_clk (address_clk)
+    );
+
+    dim_clock_gate u_low_gate (
+      .clk       (clk),
+      .enable    (write),
+      .scan_en   (scan_en),
+      .gated_clk (low_clk)
+    );
+
+    dim_clock_gate u_high_gate (
+      .clk       (clk),
+      .enable    (write_high),
+      .scan_en   (scan_en),
+      .gated_clk (high_clk)
+    );
+
+    // The macro holds A_DOUT from one read to the next, and load stage 1 is
+    // the cycle after the read edge.
+    dim_clock_gate u_rdata_gate (
+      .clk       (clk),
+      .enable    (load_stage[1]),
+      .scan_en   (scan_en),
+      .gated_clk (rdata_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      pin_addr <= command_addr;
+    end
+
+    always_ff @(posedge low_clk) begin
+      pin_wdata[31:0] <= write_path;
+    end
+
+    always_ff @(posedge high_clk) begin
+      pin_wdata[63:32] <= write_path;
     end
 
     assign sram_enable = pin_enable & ~scan_mode;
@@ -142,19 +204,18 @@ module dim_vector_queue (
     );
 
     // Read data straight into a register, then two cycles over the path
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rdata_clk) begin
       pin_rdata <= sram_rdata;
     end
 
     assign read_path = load_stage[3] ? pin_rdata[63:32] : pin_rdata[31:0];
 
-    always_ff @(posedge clk) begin
-      if (load_stage[2]) begin
-        load_data[64*n +: 32] <= read_path;
-      end
-      if (load_stage[3]) begin
-        load_data[64*n+32 +: 32] <= read_path;
-      end
+    always_ff @(posedge load_low_clk) begin
+      load_data[64*n +: 32] <= read_path;
+    end
+
+    always_ff @(posedge load_high_clk) begin
+      load_data[64*n+32 +: 32] <= read_path;
     end
   end
 
@@ -173,7 +234,19 @@ module dim_vector_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The bits change only with a write's high half or an allocation. The gate
+  // also opens during reset, so the clear sees a clock edge in a simulation
+  // that starts in reset.
+  logic ready_clk;
+
+  dim_clock_gate u_ready_gate (
+    .clk       (clk),
+    .enable    (write_high | alloc_valid | ~reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk or negedge reset_n) begin
     if (!reset_n) begin
       ready <= '0;
     end else begin

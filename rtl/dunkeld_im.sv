@@ -257,6 +257,7 @@ module dunkeld_im #(
     .clk         (clk),
     .reset_n     (reset_n),
     .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .alloc_valid (alloc_valid),
     .alloc_slot  (alloc_slot),
     .write       (vec_write),
@@ -272,6 +273,7 @@ module dunkeld_im #(
   dim_read_sequencer u_read_sequencer (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .slot_phase       (slot_phase),
     .slot_last        (slot_last),
     .write_ptr        (write_ptr),

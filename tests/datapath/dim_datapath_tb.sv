@@ -161,6 +161,7 @@ module dim_datapath_tb #(
     .clk         (clk),
     .reset_n     (reset_n),
     .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .alloc_valid (alloc_valid),
     .alloc_slot  (alloc_slot),
     .write       (vec_write),
@@ -194,6 +195,7 @@ module dim_datapath_tb #(
   dim_read_sequencer u_read_sequencer (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .slot_phase       (slot_phase),
     .slot_last        (slot_last),
     .write_ptr        (write_ptr),
