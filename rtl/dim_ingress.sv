@@ -6,6 +6,7 @@
 module dim_ingress (
   input  logic                        clk,
   input  logic                        reset_n,
+  input  logic                        scan_en,
   input  logic                        slot_last,
 
   input  logic [255:0]                s_axis_tdata,
@@ -83,19 +84,37 @@ module dim_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      held_data <= s_axis_tdata;
-      held_user <= s_axis_tuser;
-      held_last <= s_axis_tlast;
-    end
+  logic held_clk;
+
+  dim_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= s_axis_tdata;
+    held_user <= s_axis_tuser;
+    held_last <= s_axis_tlast;
   end
 
   // Configuration shadows
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The gate also opens during reset, so the clear sees a clock edge in a
+  // simulation that starts in reset.
+  logic config_clk;
+
+  dim_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (config_take | ~reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge reset_n) begin
     if (!reset_n) begin
       cfg_shadow <= CFG_RESET;
-    end else if (config_take) begin
+    end else begin
       cfg_shadow <= held_data[CFG_BITS-1:0];
     end
   end
@@ -121,10 +140,17 @@ module dim_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hand_over) begin
-      live_data <= held_data;
-    end
+  logic live_clk;
+
+  dim_clock_gate u_live_gate (
+    .clk       (clk),
+    .enable    (hand_over),
+    .scan_en   (scan_en),
+    .gated_clk (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
+    live_data <= held_data;
   end
 
 endmodule

@@ -68,6 +68,7 @@ module dunkeld_im #(
   dim_ingress u_ingress (
     .clk                   (clk),
     .reset_n               (reset_n),
+    .scan_en               (scan_en),
     .slot_last             (slot_last),
     .s_axis_tdata          (s_axis_tdata),
     .s_axis_tuser          (s_axis_tuser),

@@ -80,6 +80,7 @@ module dim_datapath_tb #(
   dim_ingress u_ingress (
     .clk                   (clk),
     .reset_n               (reset_n),
+    .scan_en               (scan_en),
     .slot_last             (slot_last),
     .s_axis_tdata          (s_axis_tdata),
     .s_axis_tuser          (s_axis_tuser),
@@ -1036,7 +1037,11 @@ module dim_datapath_tb #(
     if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
       fail("tready or tvalid high in reset");
     end
-    reset_n <= 1'b1;
+    // Released between edges. A nonblocking release from this process at an
+    // edge reaches registers on gated clocks within that same edge in the
+    // simulator, which a release from the synchronizer's flop never does.
+    @(negedge clk);
+    reset_n = 1'b1;
     repeat (4) @(posedge clk);
     case (test_name)
       "delay":        test_delay();
