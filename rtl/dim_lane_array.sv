@@ -132,11 +132,18 @@ module dim_lane_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_phase >= 5'd3 && slot_phase <= 5'(S_LAST_CYCLE + 3)) begin
-      s_sum_re <= s_next_re;
-      s_sum_im <= s_next_im;
-    end
+  logic s_clk;
+
+  dim_clock_gate u_s_gate (
+    .clk       (clk),
+    .enable    (slot_phase >= 5'd3 && slot_phase <= 5'(S_LAST_CYCLE + 3)),
+    .scan_en   (scan_en),
+    .gated_clk (s_clk)
+  );
+
+  always_ff @(posedge s_clk) begin
+    s_sum_re <= s_next_re;
+    s_sum_im <= s_next_im;
   end
 
   assign s_re = s_sum_re[33:15];
@@ -145,13 +152,26 @@ module dim_lane_array #(
   // Projection output
   logic z_pending;
 
-  always_ff @(posedge clk) begin
-    for (int channel = 0; channel < 8; channel++) begin
-      if (slot_phase == 5'(OUTPUT_CYCLE)) begin
-        z_data[32*channel +: 32] <= y_data[32*channel +: 32];
-      end else if (slot_phase == 5'(((44 + channel) / NUM_LANES + 3) % SLOT_CYCLES)) begin
-        z_data[32*channel +: 32] <= z_result[(44 + channel) % NUM_LANES];
-      end
+  // Each channel loads y in the output cycle and its z term in its own cycle,
+  // in every slot, valid or not: between snapshots z_data reaches
+  // m_axis_tdata while m_axis_tvalid is low.
+  for (genvar channel = 0; channel < 8; channel++) begin : g_z
+    localparam logic [4:0] Z_CYCLE = 5'(((44 + channel) / NUM_LANES + 3) % SLOT_CYCLES);
+
+    logic output_cycle;
+    logic z_clk;
+
+    assign output_cycle = (slot_phase == 5'(OUTPUT_CYCLE));
+
+    dim_clock_gate u_z_gate (
+      .clk       (clk),
+      .enable    (output_cycle | (slot_phase == Z_CYCLE)),
+      .scan_en   (scan_en),
+      .gated_clk (z_clk)
+    );
+
+    always_ff @(posedge z_clk) begin
+      z_data[32*channel +: 32] <= output_cycle ? y_data[32*channel +: 32] : z_result[(44 + channel) % NUM_LANES];
     end
   end
 
