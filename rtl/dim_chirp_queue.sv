@@ -5,6 +5,7 @@
 module dim_chirp_queue (
   input  logic                         clk,
   input  logic                         reset_n,
+  input  logic                         scan_en,
   input  logic                         slot_last,
 
   input  logic                         live_valid,
@@ -84,7 +85,28 @@ module dim_chirp_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Queue clocks. Entries change only with a push, a TLAST or a pop, and the
+  // ages, TLAST flags and count only at a slot's end or a pop. The age gate
+  // also opens during reset, so the clear sees a clock edge in a simulation
+  // that starts in reset.
+  logic entry_clk;
+  logic age_clk;
+
+  dim_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (push | mark_last | do_pop),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  dim_clock_gate u_age_gate (
+    .clk       (clk),
+    .enable    (slot_last | do_pop | ~reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (age_clk)
+  );
+
+  always_ff @(posedge age_clk or negedge reset_n) begin
     if (!reset_n) begin
       count <= '0;
       has_last <= '0;
@@ -112,7 +134,7 @@ module dim_chirp_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (push_entry[i]) begin
         first_pos[i] <= live_pos;

@@ -99,6 +99,7 @@ module dunkeld_im #(
   dim_chirp_queue u_chirp_queue (
     .clk        (clk),
     .reset_n    (reset_n),
+    .scan_en    (scan_en),
     .slot_last  (slot_last),
     .live_valid (live_valid),
     .live_pos   (live_pos),

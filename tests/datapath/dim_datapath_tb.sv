@@ -110,6 +110,7 @@ module dim_datapath_tb #(
   dim_chirp_queue u_chirp_queue (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .slot_last     (slot_last),
     .live_valid    (live_valid),
     .live_pos      (live_pos),
