@@ -7,6 +7,7 @@ module dim_cov_store (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        drain_take,
   input  logic [5:0]  drain_slot,
@@ -208,15 +209,37 @@ module dim_cov_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The entry registers are read only while entry_valid is high, so they load
+  // only in the cycles that set it, the scan and write states.
+  logic entry_clk;
+
+  dim_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    ((drain_state == DRAIN_SCAN) | (drain_state == DRAIN_WRITE)),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     entry_re <= drain_re;
     entry_im <= drain_im;
   end
 
   // Largest diagonal entry and the common shift
+  // The gate also opens during reset, so the clear sees a clock edge in a
+  // simulation that starts in reset.
+  logic diagonal_clk;
+
   assign diagonal_bits = bit_length(max_diagonal);
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  dim_clock_gate u_diagonal_gate (
+    .clk       (clk),
+    .enable    ((drain_state == DRAIN_CLAIMED) | (entry_valid & entry_scan) | (drain_state == DRAIN_SHIFT) | ~reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (diagonal_clk)
+  );
+
+  always_ff @(posedge diagonal_clk or negedge reset_n) begin
     if (!reset_n) begin
       max_diagonal <= '0;
       shift <= '0;
@@ -250,15 +273,22 @@ module dim_cov_store (
   end
 
   // Diagonal words take two entries, low channel first
-  always_ff @(posedge clk) begin
-    if (entry_valid & ~entry_scan) begin
-      if (entry_step >= 6'd8) begin
-        write_data <= {shifted_im[31:0], shifted_re[31:0]};
-      end else if (entry_step[0]) begin
-        write_data[63:32] <= shifted_re[31:0];
-      end else begin
-        write_data[31:0] <= shifted_re[31:0];
-      end
+  logic word_clk;
+
+  dim_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (entry_valid & ~entry_scan),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (entry_step >= 6'd8) begin
+      write_data <= {shifted_im[31:0], shifted_re[31:0]};
+    end else if (entry_step[0]) begin
+      write_data[63:32] <= shifted_re[31:0];
+    end else begin
+      write_data[31:0] <= shifted_re[31:0];
     end
   end
 
@@ -307,8 +337,18 @@ module dim_cov_store (
     .rdata  (sram_rdata)
   );
 
-  // Read data pin register, loaded every cycle
-  always_ff @(posedge clk) begin
+  // Read data pin register. The macro holds A_DOUT from one read to the next,
+  // so the register only needs the edge after a granted read.
+  logic rdata_clk;
+
+  dim_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (read_issued),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     sol_rdata <= sram_rdata;
   end
 

@@ -10,6 +10,7 @@ module dim_descriptor_queue
   input  logic                    clk,
   input  logic                    reset_n,
   input  logic                    scan_mode,
+  input  logic                    scan_en,
   input  logic [4:0]              slot_phase,
   input  logic                    slot_last,
 
@@ -173,8 +174,18 @@ module dim_descriptor_queue
     end
   end
 
-  // Pin register, loaded every cycle with nothing in front of it
-  always_ff @(posedge clk) begin
+  // Pin register with nothing in front of it. The macro holds A_DOUT from one
+  // read to the next, so the register only needs the edge after a fetch.
+  logic pin_clk;
+
+  dim_clock_gate u_pin_gate (
+    .clk       (clk),
+    .enable    (fetch_wait),
+    .scan_en   (scan_en),
+    .gated_clk (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     pin_entry <= rdata[ENTRY_BITS-1:0];
   end
 
@@ -195,15 +206,38 @@ module dim_descriptor_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic head_load;
+  logic next_load;
+  logic head_clk;
+  logic next_clk;
+
+  assign head_load = (popping & next_valid) | (fetch_land & (popping | ~head_valid));
+  assign next_load = fetch_land & head_valid & ~popping;
+
+  dim_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  dim_clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (next_load),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (popping & next_valid) begin
       {head_first, head_last, head_slot, head_mode} <= {next_first, next_last, next_slot, next_mode};
-    end else if (fetch_land & (popping | ~head_valid)) begin
+    end else begin
       {head_first, head_last, head_slot, head_mode} <= pin_entry;
     end
-    if (fetch_land & head_valid & ~popping) begin
-      {next_first, next_last, next_slot, next_mode} <= pin_entry;
-    end
+  end
+
+  always_ff @(posedge next_clk) begin
+    {next_first, next_last, next_slot, next_mode} <= pin_entry;
   end
 
   // Descriptor SRAM

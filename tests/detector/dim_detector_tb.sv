@@ -126,6 +126,7 @@ module dim_detector_tb #(
     .clk               (clk),
     .reset_n           (reset_n),
     .scan_mode         (1'b0),
+    .scan_en           (1'b0),
     .slot_phase        (slot_phase),
     .slot_last         (slot_last),
     .pre_close         (pre_close),

@@ -39,6 +39,7 @@ module dim_solver_tb;
     .clk          (clk),
     .reset_n      (reset_n),
     .scan_mode    (1'b0),
+    .scan_en      (1'b0),
     .drain_take   (drain_take),
     .drain_slot   (drain_slot),
     .drain_free   (drain_free),
