@@ -27,9 +27,11 @@ module dim_egress (
   localparam int FLAG_REPAIRED = 2;
   localparam int FLAG_UNREPAIRED = 3;
 
-  // Buffer behind the egress register, three entries
-  logic [255:0] buffer_data [3];
-  logic [3:0]   buffer_flags [3];
+  // Buffer behind the egress register, three entries. Packed, so that each
+  // entry is a plain register on its own gated clock, not a memory with three
+  // write clocks.
+  logic [2:0][255:0] buffer_data;
+  logic [2:0][3:0]   buffer_flags;
   logic [1:0]   buffer_read;
   logic [1:0]   buffer_write;
   logic [1:0]   buffer_count;
