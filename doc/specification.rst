@@ -357,8 +357,8 @@ run on gated clocks. Every gate is the kit's ``sg13g2_slgcp_1`` behind
 is the condition under which its registers load, so a gated register holds
 exactly the value it would hold on the free-running clock. Where the enable is
 exactly that condition the register has no hold multiplexer. Where one gate
-serves registers that load at different cycles (the two halves of a word, or
-the channels of the ``z`` register), its enable is the union of their
+serves registers that load at different cycles (the halves of a covariance
+word, or the entries of the chirp queue), its enable is the union of their
 conditions and each register keeps its own select.
 
 A gate in front of registers with an asynchronous clear is also open while the
@@ -370,7 +370,10 @@ The read-data register at an SRAM's pins loads only in the cycle after a read
 edge of its SRAM. The macro keeps ``A_DOUT`` from one read to the next,
 through writes and idle cycles, so from the first read on the register holds
 in every cycle the value that it would hold if it loaded every cycle. Before
-the first read its value is undefined either way.
+the first read its value is undefined either way. The vector queue, the
+covariance store and the descriptor queue already have a register that marks
+that cycle. Each delay bank gets one flop for it (``read_landing``, its read
+command one cycle later).
 
 .. list-table::
    :header-rows: 1
@@ -500,9 +503,9 @@ the first read its value is undefined either way.
      - drain in its scan or write state
      - 84
    * - ``u_cov_store.u_diagonal_gate``
-     - ``max_diagonal``
-     - drain claimed, or a diagonal entry in the scan, or reset
-     - 42
+     - ``max_diagonal``, ``shift``
+     - drain claimed or in its shift state, or a diagonal entry in the scan, or reset
+     - 46
    * - ``u_cov_store.u_word_gate``
      - ``write_data``
      - an entry of the write pass
@@ -522,14 +525,14 @@ the first read its value is undefined either way.
    * - ``u_descriptor.u_head_gate``, ``u_next_gate``
      - head and next descriptor
      - a pop or a fetch landing, as each register loads
-     - 56
+     - 54
 
-Flop counts are those of release 1.0's synthesized netlist (run r20), which
-drops constant bits.
+Flop counts are those of the synthesized netlist, which drops constant bits.
+Of its 17,806 flops, 15,156 sit behind the 93 gates.
 
 The egress register stays on the free-running clock. It loads whenever it is
-empty or ``m_axis_tready`` is high, which is nearly every cycle under the
-workload, and that condition comes from the port with the shortest budget.
+empty or ``m_axis_tready`` is high, which a sink that keeps up holds in nearly
+every cycle, and that condition comes from the port with the shortest budget.
 The lanes' operand and product registers change in nearly every cycle and
 are not gated either.
 
