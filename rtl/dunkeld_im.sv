@@ -68,6 +68,7 @@ module dunkeld_im #(
   dim_ingress u_ingress (
     .clk                   (clk),
     .reset_n               (reset_n),
+    .scan_en               (scan_en),
     .slot_last             (slot_last),
     .s_axis_tdata          (s_axis_tdata),
     .s_axis_tuser          (s_axis_tuser),
@@ -98,6 +99,7 @@ module dunkeld_im #(
   dim_chirp_queue u_chirp_queue (
     .clk        (clk),
     .reset_n    (reset_n),
+    .scan_en    (scan_en),
     .slot_last  (slot_last),
     .live_valid (live_valid),
     .live_pos   (live_pos),
@@ -180,6 +182,7 @@ module dunkeld_im #(
     .clk               (clk),
     .reset_n           (reset_n),
     .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .slot_phase        (slot_phase),
     .slot_last         (slot_last),
     .pre_close         (pre_close),
@@ -223,6 +226,7 @@ module dunkeld_im #(
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .slot_phase (slot_phase),
     .slot_last  (slot_last),
     .live_valid (live_valid),
@@ -256,6 +260,7 @@ module dunkeld_im #(
     .clk         (clk),
     .reset_n     (reset_n),
     .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .alloc_valid (alloc_valid),
     .alloc_slot  (alloc_slot),
     .write       (vec_write),
@@ -271,6 +276,7 @@ module dunkeld_im #(
   dim_read_sequencer u_read_sequencer (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .slot_phase       (slot_phase),
     .slot_last        (slot_last),
     .write_ptr        (write_ptr),
@@ -357,6 +363,7 @@ module dunkeld_im #(
     .clk         (clk),
     .reset_n     (reset_n),
     .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .drain_take  (drain_take),
     .drain_slot  (drain_slot),
     .drain_free  (drain_free),
@@ -395,6 +402,7 @@ module dunkeld_im #(
   dim_egress u_egress (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .z_valid          (z_valid),
     .z_data           (z_data),
     .z_flags          (z_flags),

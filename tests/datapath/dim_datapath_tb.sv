@@ -15,6 +15,7 @@ module dim_datapath_tb #(
   logic clk = 1'b0;
   logic reset_n = 1'b0;
   logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
 
   always #4 clk = ~clk;
 
@@ -79,6 +80,7 @@ module dim_datapath_tb #(
   dim_ingress u_ingress (
     .clk                   (clk),
     .reset_n               (reset_n),
+    .scan_en               (scan_en),
     .slot_last             (slot_last),
     .s_axis_tdata          (s_axis_tdata),
     .s_axis_tuser          (s_axis_tuser),
@@ -108,6 +110,7 @@ module dim_datapath_tb #(
   dim_chirp_queue u_chirp_queue (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .slot_last     (slot_last),
     .live_valid    (live_valid),
     .live_pos      (live_pos),
@@ -133,6 +136,7 @@ module dim_datapath_tb #(
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .slot_phase (slot_phase),
     .slot_last  (slot_last),
     .live_valid (live_valid),
@@ -159,6 +163,7 @@ module dim_datapath_tb #(
     .clk         (clk),
     .reset_n     (reset_n),
     .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .alloc_valid (alloc_valid),
     .alloc_slot  (alloc_slot),
     .write       (vec_write),
@@ -192,6 +197,7 @@ module dim_datapath_tb #(
   dim_read_sequencer u_read_sequencer (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .slot_phase       (slot_phase),
     .slot_last        (slot_last),
     .write_ptr        (write_ptr),
@@ -236,6 +242,7 @@ module dim_datapath_tb #(
   dim_egress u_egress (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .z_valid          (z_valid),
     .z_data           (z_data),
     .z_flags          (z_flags),
@@ -261,6 +268,7 @@ module dim_datapath_tb #(
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .slot_phase (slot_phase),
     .slot_last  (slot_last),
     .live_valid (line_live_valid),
@@ -1030,7 +1038,11 @@ module dim_datapath_tb #(
     if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
       fail("tready or tvalid high in reset");
     end
-    reset_n <= 1'b1;
+    // Released between edges. A nonblocking release from this process at an
+    // edge reaches registers on gated clocks within that same edge in the
+    // simulator, which a release from the synchronizer's flop never does.
+    @(negedge clk);
+    reset_n = 1'b1;
     repeat (4) @(posedge clk);
     case (test_name)
       "delay":        test_delay();
