@@ -31,4 +31,14 @@ module dim_sram_512x64 (
     .A_BIST_BM   (64'd0)
   );
 
+  // The read registers at the pins load only after a read. That keeps their
+  // value only while writes leave A_REN low, because with both high the
+  // macro passes the write data to A_DOUT.
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      assert (!(write && read))
+        else $error("SRAM write with its read enable high");
+    end
+  end
+
 endmodule

@@ -60,7 +60,7 @@ runs+=("+test=scan +verilator+rand+reset+1" "+test=scan +verilator+rand+reset+2 
 
 # Build
 echo "building the bench in $out"
-if ! verilator --binary --timing -Wno-fatal -j 2 --timescale 1ns/1ps \
+if ! verilator --binary --timing --assert -Wno-fatal -j 2 --timescale 1ns/1ps \
     +define+FUNCTIONAL --top-module dunkeld_im_tb -Itb \
     -Mdir "$out/obj" -o dunkeld_im_tb \
     "${rtl[@]}" "${models[@]}" tb/dunkeld_im_tb.sv > "$out/build.log" 2>&1; then
