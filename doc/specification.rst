@@ -344,8 +344,9 @@ Clocks, reset and scan
 ======================
 
 There is one clock, on port ``clk``. ``rst_n`` is sampled by a two-flop
-synchronizer, so the functional reset is asserted and released on clock edges;
-every other register uses its output as an asynchronous clear. In
+synchronizer, so the functional reset is asserted and released on clock edges.
+The control registers use its output as an asynchronous clear, and data
+registers have no reset. In
 ``scan_mode`` the synchronizer is bypassed and the SRAM enables are held off.
 
 Clock gates
@@ -370,7 +371,10 @@ The read-data register at an SRAM's pins loads only in the cycle after a read
 edge of its SRAM. The macro keeps ``A_DOUT`` from one read to the next,
 through writes and idle cycles, so from the first read on the register holds
 in every cycle the value that it would hold if it loaded every cycle. Before
-the first read its value is undefined either way. The vector queue, the
+the first read its value is undefined either way, since it has no reset. The
+argument needs ``A_REN`` low in every write, because with both enables high
+the macro passes the write data to ``A_DOUT``. The wrappers raise ``A_REN``
+only for reads, and an assertion in each wrapper checks it. The vector queue, the
 covariance store and the descriptor queue already have a register that marks
 that cycle. Each delay bank gets one flop for it (``read_landing``, its read
 command one cycle later).
@@ -396,7 +400,7 @@ command one cycle later).
      - 256
    * - ``u_lanes.u_s_gate``
      - ``s_sum_re``, ``s_sum_im``
-     - cycles 3 to 3 plus the last ``s`` cycle
+     - the cycles in which ``s`` terms arrive, three after the ``s`` operations issue
      - 68
    * - ``u_solver.u_clock_gate``
      - every solver register
@@ -448,7 +452,7 @@ command one cycle later).
      - 336
    * - ``u_chirp_queue.u_age_gate``
      - ``age``, ``has_last``, ``count``
-     - the slot's last cycle or a pop, or reset
+     - the slot's last cycle (which holds every push and TLAST) or a pop, or reset
      - 181
    * - ``u_delay_line.u_y_gate``
      - ``y_data``
@@ -514,7 +518,7 @@ command one cycle later).
      - ``sol_rdata``
      - the cycle after a solver read
      - 64
-   * - ``u_egress.g_buffer[n].u_buffer_gate``, one an entry
+   * - ``u_egress.g_buffer[n].u_buffer_gate``, one for each of the three entries behind the egress register
      - ``buffer_data``, ``buffer_flags`` of entry ``n``
      - ``z_valid`` with the write pointer at ``n``
      - 780
@@ -527,7 +531,8 @@ command one cycle later).
      - a pop or a fetch landing, as each register loads
      - 54
 
-Flop counts are those of the synthesized netlist, which drops constant bits.
+Flop counts are those of the synthesized netlist, which drops constant bits,
+and add up all instances of a row (all lanes, channels, banks or quarters).
 Of its 17,806 flops, 15,156 sit behind the 93 gates.
 
 The egress register stays on the free-running clock. It loads whenever it is
