@@ -54,9 +54,12 @@ set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 puts [format "clock: %d register clock pins, latency min %.3f mean %.3f max %.3f ns" \
   [llength $latencies] [tcl::mathfunc::min {*}$latencies] $mean [tcl::mathfunc::max {*}$latencies]]
 
-# Taps: buffers of the ungated tree with room for one more load. Only
-# buffers are followed down from the clock port, so no SRAM is ever hung
-# behind a clock gate.
+# Taps: buffers of the ungated tree with room for one more load and no
+# register among their loads. Only buffers are followed down from the clock
+# port, so no SRAM is ever hung behind a clock gate. A buffer that feeds
+# clock gates is a tap too: with the pin registers behind their banks' gates
+# (r24), the buffers near the delay SRAMs feed gates, and without them two
+# SRAMs found no tap early enough and led their registers by 0.16 ns or less.
 set taps {}
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets] > 0} {
@@ -71,7 +74,8 @@ while {[llength $nets] > 0} {
       set loads [llength [$output getITerms]]
       set registers 0
       foreach pin [$output getITerms] {
-        if {[$pin isInputSignal] && ![string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+        set master [[[$pin getInst] getMaster] getName]
+        if {[$pin isInputSignal] && ![string match sg13g2_buf_* $master] && ![string match sg13g2_slgcp_* $master]} {
           incr registers
         }
       }
