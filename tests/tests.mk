@@ -14,6 +14,7 @@ test-units:
 	tests/solver/run.sh
 	tests/detector/run.sh
 	tests/datapath/run.sh
+	tests/gates/run.sh
 	tests/footprint/run.sh
 
 test-bench:
