@@ -1070,3 +1070,91 @@ module dim_datapath_tb #(
   end
 
 endmodule
+
+// Bound into every delay bank. The pin registers must keep their last loaded
+// value in every cycle without a load, because a register that loads more often
+// changes read_sample and y_data in slots where m_axis_tvalid is low.
+module dim_bank_hold_check (
+  input logic        clk,
+  input logic        command_write,
+  input logic        command_read,
+  input logic [8:0]  command_addr,
+  input logic        command_half,
+  input logic [31:0] write_sample,
+  input logic        read_landing,
+  input logic [63:0] sram_rdata,
+  input logic [8:0]  pin_addr,
+  input logic        pin_half,
+  input logic [31:0] pin_sample,
+  input logic [63:0] pin_rdata
+);
+
+  logic [8:0]  held_addr;
+  logic        held_half;
+  logic [31:0] held_sample;
+  logic [63:0] held_rdata;
+  bit          command_loaded = 1'b0;
+  bit          sample_loaded = 1'b0;
+  bit          rdata_loaded = 1'b0;
+
+  // Loads as the specification's clock gate table gives them
+  always @(posedge clk) begin
+    if (command_write | command_read) begin
+      held_addr <= command_addr;
+      held_half <= command_half;
+      command_loaded <= 1'b1;
+    end
+    if (command_write) begin
+      held_sample <= write_sample;
+      sample_loaded <= 1'b1;
+    end
+    if (read_landing) begin
+      held_rdata <= sram_rdata;
+      rdata_loaded <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (command_loaded && (pin_addr != held_addr || pin_half != held_half)) begin
+      dim_datapath_tb.fail($sformatf("%m: pin_addr %0d pin_half %0d, last loaded %0d and %0d",
+                                     pin_addr, pin_half, held_addr, held_half));
+    end
+    if (sample_loaded && pin_sample != held_sample) begin
+      dim_datapath_tb.fail($sformatf("%m: pin_sample %h, last loaded %h", pin_sample, held_sample));
+    end
+    if (rdata_loaded && pin_rdata != held_rdata) begin
+      dim_datapath_tb.fail($sformatf("%m: pin_rdata %h, last loaded %h", pin_rdata, held_rdata));
+    end
+  end
+
+endmodule
+
+bind dim_delay_bank dim_bank_hold_check u_hold_check (.*);
+
+// Bound into every delay line: y_data loads in the slot's last cycle only
+module dim_line_hold_check (
+  input logic         clk,
+  input logic         slot_last,
+  input logic [255:0] read_samples,
+  input logic [255:0] y_data
+);
+
+  logic [255:0] held_data;
+  bit           loaded = 1'b0;
+
+  always @(posedge clk) begin
+    if (slot_last) begin
+      held_data <= read_samples;
+      loaded <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (loaded && y_data != held_data) begin
+      dim_datapath_tb.fail($sformatf("%m: y_data changed outside the slot's last cycle"));
+    end
+  end
+
+endmodule
+
+bind dim_delay_line dim_line_hold_check u_hold_check (.*);
