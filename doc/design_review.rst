@@ -173,3 +173,101 @@ Second review
      - minor
      - a repaired snapshot carries ``z`` on all eight channels with all eight flags; the descriptor has no channel set.
      - ``config`` (K = 4 bursts on four channels)
+
+Review of the clock gates
+=========================
+
+The clock gates of release 1.1 were reviewed from the specification and the
+requirements alone, before the layout, by working cases through the
+specification's clock-gate section: a gated bank in scan shift and capture,
+enables during and after reset, enables decided in a slot's last cycle, the
+gates' setup at the slow corner, hold across gated branches at the fast
+corner, and the port registers' skew. The fixes went into the specification
+and the RTL before the layout r25 was built. Layout figures below are from
+r25 (run record r22 to r25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 30 7 23 15
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - hold between two gated banks
+     - ``acc`` to ``copy`` (3,024 paths), ``held_data`` to ``live_data`` and the vector queue's read and load registers launch and capture on different gated branches with no common clock below the top tree.
+     - serious
+     - none to the plan. The clock tree stage balances every branch, and hold repair at the fast corner covers what is left, within the 2% hold-cell limit.
+     - sign-off hold of both steps (60 ps at the B-step); own hold-area check
+   * - G2
+     - chirp queue ``count`` and ``has_last`` behind a gate that opens only at the slot's end or a pop
+     - A push or TLAST mark in another cycle would not be counted.
+     - note
+     - none to the RTL. Pushes and TLAST marks are decoded with the slot's last cycle, so the age gate is open for them. The specification now says so.
+     - every bench run (``queues``, ``slow``, ``edges`` fill and drain the chirp queue)
+   * - G3
+     - the solver gate closes on the edge after ``busy`` falls
+     - A one-cycle strobe set on the last busy edge would stick.
+     - note
+     - none. The solver's gate is 1.0's. Its only strobes (``vec_write``, ``cov_release``) are set and cleared while the solver is busy, since the write state is left on a busy edge.
+     - solver unit test; ``queues`` and ``stress`` (back-to-back covariances)
+   * - G4
+     - the change of ``scan_en`` at the gates' test enable between capture and unload is timed in no mode
+     - After a capture pulse with a gate's enable low, a late ``scan_en`` would drop the first unload pulse of that bank.
+     - minor
+     - open. Both modes hold ``scan_en`` constant (``func`` at 0, ``shift`` at 1), as for release 1.0's 16 gates. The tester must settle ``scan_en`` a scan-clock period before the next pulse.
+     - not covered; listed as open in the README
+   * - G5
+     - the reset rule and the table disagreed
+     - The specification said every register has an asynchronous clear, but only seven gates open during reset.
+     - minor
+     - The specification now says that control registers have the clear and data registers no reset. All seven gates in front of registers with a clear open during reset, and the others drive data registers only, as in 1.0.
+     - own four-state check (control outputs known from one cycle after reset acts)
+   * - G6
+     - the read-data argument needs ``A_REN`` low in writes
+     - With both enables high the macro passes the write data to ``A_DOUT``, and a reader after the cycle following the read would see it.
+     - minor
+     - The wrappers raise ``A_REN`` only for reads. Each wrapper asserts it, and the top-level testbench is built with assertions.
+     - all 14 bench runs; a copy that raises ``A_REN`` on writes fails all of them
+   * - G7
+     - the power target was not derived
+     - The section named no estimate, and each lane's accumulator gate clocks the whole bank in most cycles of a voting slot.
+     - serious
+     - The power record of 1.0 (r20) gives the saving by bank. The accumulator gates stay as they are, since the goal was met without gates per entry.
+     - sign-off power on r25 at the workload
+   * - G8
+     - at 9 lanes the ``s`` pipeline looked one cycle short
+     - With the last ``s`` load in cycle 3 and ``z`` issuing in cycle 4 no cycle was left for the rounding.
+     - note
+     - none. Outside the change, and the 9-lane pipeline is checked.
+     - lane unit test at 3, 7 and 9 lanes
+   * - G9
+     - table and text disagreed in places
+     - The ``s`` gate's enable, the egress buffer gates and the flop totals were misstated.
+     - minor
+     - reworded in the specification
+     - none needed
+   * - G10
+     - very large and very small branches
+     - One gate drives 2,100 solver flops, and gates of 6 and 10 flops sit in the SRAM channels.
+     - note
+     - none. Branch delays are reported by the timing stage.
+     - timing stage's branch table on r25
+   * - G11
+     - clock figures came from the ungated layout
+     - Insertion and SRAM leads were those of r20.
+     - minor
+     - The figures of r25 replace them in the specification.
+     - own insertion check; timing stage on r25; sign-off electrical at the B-step's 0.8 ns transition limit
+
+Cases worked without a fault: scan shift (``scan_en`` opens every gate, and
+the SRAMs are held off), capture (a bank captures where its enable, decoded
+from the shifted-in state, is high), reset release (the slot counter is 0 in
+reset, so no slot-cycle enable fires early), enables decided in a slot's last
+cycle (the latch passes the decode of that cycle to the wrapping edge), the
+enables' setup (decodes of flops, and ``s_axis_tvalid`` as the only port
+among them), hold at the gates' enable pins, and the port registers (the
+egress register stays ungated).
