@@ -103,3 +103,57 @@ the ``s`` tree only in cycle 3, by the accumulator ring only in cycles 4 to 7
 and 0, and by the ``z`` register only in cycle 1. In cycle 2 the ring ticks
 only for a move or a clear, which empties it without adding the term. Only the operand, product and
 term registers of lane 3 change. Every run passes on it.
+
+Clock gates of release 1.1
+==========================
+
+The RTL of release 1.1 (clock gates, RTL as of a6d4204) passes every bench
+run, built with assertions, and sign-off's function checks caught 28 of 30
+mutants over all modules (one proved equivalent, two set aside) and 19 of
+20 in control logic (one proved equivalent), with 99.56% of lines and 99.16%
+of branches covered. Mutants in the gating logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - outcome
+   * - 3, the reset term of the chirp queue's age gate stuck at 0
+     - The gate no longer opens during reset. The registers behind it have an asynchronous clear, so it matters only in a simulation that starts in reset without a falling edge of the clear.
+     - proved equivalent by sign-off
+   * - 5, the test enable of ``u_detector.u_compare_gate`` stuck at 0
+     - In scan shift the detector's ``step`` registers follow their functional enable and stop shifting. The top-level testbench holds ``scan_en`` low, so no run can see it, and sign-off sets scan-mode changes aside.
+     - caught by the gate unit bench (``tests/gates``), which needs a pulse from every one of the 93 gates on every clock with ``scan_en`` high. A copy with this change, and one with the test enable of every delay bank's read gate cut, each fail it.
+   * - 25, 29, 104, the enables of the solver, accumulator and covariance entry gates inverted or stuck
+     - registers load in the wrong cycles
+     - caught by ``slow``
+
+Other survivors:
+
+* 13, ``envelope_prev[11]`` of detector channel 2 stuck at 0, changes the
+  slope of that channel only when bit 11 of the previous envelope is set,
+  and the locked runs do not catch it. The detector unit bench
+  catches the change made in every channel, in both seeds at the 8-cycle
+  slot (20 vote mismatches each).
+* 21, the lane 3 operand select, as for release 1.0 above.
+* 90, the SRAM enable of delay bank 7 stuck at 1. The macro is then enabled
+  with neither read nor write, which changes nothing. Sign-off's proof ran
+  out of time on it.
+
+The locked testbench does not compare ``m_axis_tdata`` while
+``m_axis_tvalid`` is low. A gate whose enable is forced on can change the
+egress data only there. The data path unit bench therefore checks that the
+delay banks' pin registers and ``y_data`` keep their values between loads,
+and a copy with the enable of the command, sample or ``y`` gate forced on
+fails it. The read-data gates forced on pass it, since the macro holds its
+output from one read to the next. The other gates with their enables
+forced on are not covered by a unit check. A comparison of every output
+port in every cycle, 1.0 against 1.1 RTL, in 16 runs of the locked
+testbench (its 12 runs and four more seeds) found no difference; that
+comparison is not part of the repository.
+
+Known miss: the data path unit bench fails ``fullrate`` at a 6-cycle slot
+with its default 18-cycle lane pipeline (425 errors of the form "position
+80 allowed in slot 997 but not read"), on release 1.0's RTL as well as on
+1.1's. ``make test`` runs it at the 8-cycle slot only.
