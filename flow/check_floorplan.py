@@ -11,6 +11,7 @@ NORTH = ["u_delay_line.g_channel[0].", "u_delay_line.g_channel[1].", "u_delay_li
 SOUTH = ["u_delay_line.g_channel[4].", "u_delay_line.g_channel[5].", "u_delay_line.g_channel[6].",
          "u_delay_line.g_channel[7].", "u_vector_queue.g_quarter[2].", "u_vector_queue.g_quarter[3]."]
 HALO_UM = 4.0
+CORE_UM = (2104.8, 2948.4)
 CHAINS = 16
 
 
@@ -114,8 +115,10 @@ def main():
             cell_area += area
     width, height = (core[2] - core[0]) / units, (core[3] - core[1]) / units
     utilization = (cell_area + macro_area) / (width * height)
-    check(abs(utilization - 0.62) <= 0.01, "utilization %.2f%% (cells %.0f um2 + SRAMs %.0f um2 over core %.0f x %.0f um), 62 +-1"
-          % (100 * utilization, cell_area, macro_area, width, height))
+    # Release 1.0's core, which the chip has placed; utilization follows
+    check(abs(width - CORE_UM[0]) < 0.001 and abs(height - CORE_UM[1]) < 0.001,
+          "core %.2f x %.2f um, release 1.0's %.1f x %.1f; utilization %.2f%% (cells %.0f um2 + SRAMs %.0f um2)"
+          % (width, height, CORE_UM[0], CORE_UM[1], 100 * utilization, cell_area, macro_area))
     ratio = height / width
     check(abs(ratio / 1.4 - 1) <= 0.01, "core height / width %.4f, 1.4 +-1%%" % ratio)
 

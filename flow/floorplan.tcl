@@ -28,14 +28,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core at 62% of cells plus SRAMs, 1.4 times as tall as wide
+# The core keeps release 1.0's size, 4,385 sites by 780 rows (2,104.8 by
+# 2,948.4 um), which the chip has placed. Release 1.0 derived it from 62%
+# utilization of its scan-inserted cells and SRAMs at 1.4 times as tall as
+# wide, and utilization now follows from the cell area.
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $sram_area) / 0.62}]
-set core_width [expr {round(sqrt($core_area / 1.4) / $site_width) * $site_width}]
-set core_height [expr {round(1.4 * $core_width / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um" \
-  $cell_area $sram_area $core_width $core_height]
+set core_width [expr {4385 * $site_width}]
+set core_height [expr {780 * $row_height}]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $sram_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 # Die margin for the pins: 21 sites and 3 rows
 set margin_x [expr {21 * $site_width}]
