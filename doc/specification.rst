@@ -636,7 +636,10 @@ The outline is a rectangle 1.4 times as tall as it is wide. Utilization is the
 scan-inserted cell area plus the SRAM area over the core area, 62% at the
 start. With 2.34 mm2 of cells after scan insertion and 1.50 mm2 of SRAMs the
 core needs 6.20 mm2. Its width is rounded to the 0.48 um site and its height
-to the 3.78 um row, which gives 2,104.8 by 2,948.4 um (6.21 mm2).
+to the 3.78 um row, which gives 2,104.8 by 2,948.4 um (6.21 mm2). Release
+1.1 keeps that core, since the chip has placed the block's footprint, and
+its gated netlist, 2.25 mm2 of cells after scan insertion, fills it to
+60.55%.
 
 .. list-table::
    :header-rows: 1
