@@ -183,8 +183,8 @@ specification's clock-gate section: a gated bank in scan shift and capture,
 enables during and after reset, enables decided in a slot's last cycle, the
 gates' setup at the slow corner, hold across gated branches at the fast
 corner, and the port registers' skew. The fixes went into the specification
-and the RTL before the layout r25 was built. Layout figures below are from
-r25 (run record r22 to r25).
+and the RTL before the layout r26 was built. Layout figures below are from
+r26 (run record r22 to r26).
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ r25 (run record r22 to r25).
      - The section named no estimate, and each lane's accumulator gate clocks the whole bank in most cycles of a voting slot.
      - serious
      - The power record of 1.0 (r20) gives the saving by bank. The accumulator gates stay as they are, since the goal was met without gates per entry.
-     - sign-off power on r25 at the workload
+     - sign-off power on r26 at the workload
    * - G8
      - at 9 lanes the ``s`` pipeline looked one cycle short
      - With the last ``s`` load in cycle 3 and ``z`` issuing in cycle 4 no cycle was left for the rounding.
@@ -255,13 +255,13 @@ r25 (run record r22 to r25).
      - One gate drives 2,100 solver flops, and gates of 6 and 10 flops sit in the SRAM channels.
      - note
      - none. Branch delays are reported by the timing stage.
-     - timing stage's branch table on r25
+     - timing stage's branch table on r26
    * - G11
      - clock figures came from the ungated layout
      - Insertion and SRAM leads were those of r20.
      - minor
-     - The figures of r25 replace them in the specification.
-     - own insertion check; timing stage on r25; sign-off electrical at the B-step's 0.8 ns transition limit
+     - The figures of r26 replace them in the specification.
+     - own insertion check; timing stage on r26; sign-off electrical at the B-step's 0.8 ns transition limit
 
 Cases worked without a fault: scan shift (``scan_en`` opens every gate, and
 the SRAMs are held off), capture (a bank captures where its enable, decoded

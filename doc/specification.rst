@@ -620,11 +620,11 @@ the clock tree's estimates at the slow corner, because their hold on
 ``A_DIN`` and ``A_BM`` is up to 1.05 ns there and their clock-to-output of
 6.6 ns leaves little of the cycle for the read register. Most pin registers
 sit behind their banks' clock gates, so an SRAM's clock may also be taken
-from a tree buffer that feeds clock gates. On the routed layout r25 every
-SRAM leads its pin registers by 0.43 ns or more at the slow corner and by
-0.17 ns or more at the fast one, the gated branches lie within 0.18 ns of
+from a tree buffer that feeds clock gates. On the routed layout r26 every
+SRAM leads its pin registers by 0.38 ns or more at the slow corner and by
+0.16 ns or more at the fast one, the gated branches lie within 0.15 ns of
 the mean register arrival at the slow corner, and the latest clock pin is
-reached in 2.43 ns (run record r22 to r25). Hold repair covers the rest of
+reached in 2.33 ns (run record r22 to r26). Hold repair covers the rest of
 the hold. Hold buffers are
 limited to 2% of the cell area, so a hold delay goes in front of a fan-out
 to many SRAM pins, one for each driving register.
