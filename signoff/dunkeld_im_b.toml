@@ -42,16 +42,16 @@ start = "$start"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "logic"]
 reason = "the B-step ECO keeps the clock tree, SRAMs, pins and logic of the A-step"
 
-# The A-step layout r25 has 172,404 instances without fill (14 SRAMs among
-# them), so 3% is 5,172 added or resized and 1% is 1,724 moved.
+# The A-step layout r26 has 173,481 instances without fill (14 SRAMs among
+# them), so 3% is 5,204 added or resized and 1% is 1,734 moved.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized"
-max = 5172
+max = 5204
 
 [[goal]]
 figure = "cells_moved"
-max = 1724
+max = 1734
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
