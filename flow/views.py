@@ -407,9 +407,11 @@ def command_signoff_ir(args):
     power = report.get("figures", {}).get("power_mw")
     if power is None:
         fail("no power_mw in " + args.report)
-    layout = [digest for path, digest in report.get("inputs", {}).items() if path.endswith(".def")]
+    # A run with the frozen check also reads the start DEF, so --def names the judged one
+    layout = [digest for path, digest in report.get("inputs", {}).items()
+              if path.endswith(".def") and (args.def_path is None or path == args.def_path)]
     if len(layout) != 1:
-        fail("no single DEF among the inputs of " + args.report)
+        fail("no single DEF among the inputs of %s%s" % (args.report, "" if args.def_path is None else " named " + args.def_path))
     rows = []
     for item in check.get("items", []):
         match = SIGNOFF_IR_ITEM.match(item.get("text", ""))
@@ -479,6 +481,7 @@ def main():
     signoff_ir.add_argument("--run", required=True)
     signoff_ir.add_argument("--step", choices=STEPS, required=True)
     signoff_ir.add_argument("--table", required=True)
+    signoff_ir.add_argument("--def", dest="def_path")
 
     args = parser.parse_args()
     globals()["command_" + args.command.replace("-", "_")](args)
