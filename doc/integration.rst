@@ -17,6 +17,61 @@ project's own checks of the targets that sign-off does not measure (r20, own
 check), or the hand-off views in the repository (r20, hand-off views). The
 outline, the pins and the budgets are the same in the B-step.
 
+Release 1.1
+===========
+
+Release 1.1 adds 77 clock gates to the RTL, 93 in all, and its A-step
+layout is r26, in the footprint of release 1.0: the abstract's outline, pin
+shapes, layers and pin order are 1.0's (the footprint check against
+release 1.0's views). The ports behave as in 1.0 in every cycle. The figures
+that changed are these, and every other figure in this document is still
+r20's. ``views/`` holds 1.1's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r20)
+     - release 1.1 (r26)
+     - run
+   * - power, workload (typical corner)
+     - 121.8 mW
+     - 83.4 mW
+     - r26, sign-off record run
+   * - static drop, VDD and VSS, workload
+     - 0.53% and 0.54%
+     - 0.34% and 0.39%
+     - r26, sign-off record run
+   * - static drop at the timer's default activity
+     - 1.32% and 1.44% at 486 mW
+     - 1.25% and 1.18% at 412 mW
+     - r26, hand-off views
+   * - power and drop in scan shift (25 MHz)
+     - 62.4 mW, 0.41% and 0.46%
+     - 62.0 mW, 0.38% and 0.39%
+     - r26, hand-off views
+   * - utilization of the core
+     - 61.97%
+     - 60.55%
+     - r26 floorplan
+   * - mean register arrival, slow corner
+     - 1.925 ns
+     - 2.126 ns
+     - timing stage of each layout
+   * - insertion at the latest register (slow, maximum RC)
+     - 2.259 ns
+     - 2.331 ns
+     - own check
+   * - hold cells
+     - 0.46% of the cell area
+     - 0.74%
+     - own check
+
+The mean arrival is later by 0.2 ns, since most registers now sit one gate
+further down the tree, so the chip's tree has that much less to spend in
+front of ``clk``. The scan-shift figures open every gate, as ``scan_en``
+does.
+
 Outline and pins
 ================
 
@@ -619,7 +674,9 @@ Open items
    * - item
      - state
    * - global-route overflow
-     - Global route leaves 5 overflowing gcell edges on r20 (188 on r16). They are on Metal2, one or two tracks over, in the row of gcells under the descriptor and covariance SRAMs at the north gap's edges, where the wires of the north channels enter the centre band. The router clears them with no violation, but the target of no overflow before detailed routing is open.
+     - Global route leaves 91 tracks of overflow on 81 gcell edges on r26 (5 edges on r20, 188 on r16), on Metal1, Metal3 and Metal5, tightest at the south gap's west edge where the wires of the south channels enter the centre band. The router clears them with no violation, but the target of no overflow before detailed routing is open.
+   * - ``scan_en`` at the clock gates between capture and unload
+     - Neither mode times the change of ``scan_en`` at the gates' test enables, since both hold it constant. The tester must settle ``scan_en`` a scan-clock period before the next pulse (design review, finding G4).
    * - capture timing
      - Not timed, as described under Scan.
    * - density and the kit's extra DRC rules
@@ -627,4 +684,4 @@ Open items
    * - views in a chip-level flow
      - The abstract and the models have not been read by a chip-level flow, and no flat timing at a top has been compared with the models.
    * - static drop above the workload's activity
-     - Signed off at the workload's power only. At the timer's default activity the drop is 8.44%, and no activity between the two was tried.
+     - Signed off at the workload's power only. At the timer's default activity the hand-off views give 1.44% on r20 and 1.25% on r26, and no activity between the two was tried.

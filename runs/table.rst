@@ -71,6 +71,12 @@ r20    2026-12-24  release 1.0.1        +0.07     0.00        +0.05             
 r20 B  2026-12-24  release 1.0.1        +0.07     0.00        +0.03                0      2.63
 r21    2026-12-23  global route         +0.26     0.00        +0.09      9
 r21    2026-12-23  detailed route       +0.05     0.00        +0.05                0
+r22    2026-12-24  timing stage         +0.08     0.00        -0.02      108       0
+r23    2026-12-24  timing stage         +0.10     0.00        +0.06      84        0
+r24    2026-12-24  timing stage         -0.06                 +0.07      1         0
+r25    2026-12-24  timing stage         +0.08     0.00        +0.05      1         0      2.55
+r26    2026-12-24  timing stage         +0.06     0.00        +0.06      81        0
+r26 B  2026-12-24  B-step ECO           +0.03                 +0.04
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
 
 Placement figures are before the clock tree, with ideal clocks. The r3 clock
@@ -84,4 +90,7 @@ that of r14. The sign-off slack rows are the sign-off's slack check alone,
 and the whole rows whole sign-off runs (all modes and corners, maximum RC at
 the slow corner). DRC is the router's count of violations, and on the whole
 sign-off rows the kit's deck's markers. "r20 B" is the B-step ECO on r20 (the release rows: with the 0.75 ns transition aim),
-whose hold figure is at 60 ps of uncertainty.
+whose hold figure is at 60 ps of uncertainty. r22 to r26 carry the clock
+gates of release 1.1 (run record r22 to r26); their timing-stage rows are
+the flow's timing of the routed layout at the sign-off corners, and r22 to
+r25 have a core smaller than release 1.0's.
