@@ -165,9 +165,45 @@ The views of both steps were then built, and their ``ir.txt`` quotes these
 runs (``flow/views.py signoff-ir``, which takes ``--def`` to name the judged
 DEF when a run with the frozen check also read the start DEF).
 
+Whole sign-off of the candidate
+-------------------------------
+
+A clean clone of ce602a4 ran ``make signoff`` with an empty build folder.
+It rebuilt r26 and its ECO byte for byte (final DEFs ``f918ed0f...`` and
+``c3676264...``, A-step GDS ``a8767d5e...``), and the A-step's whole
+sign-off with the release bars ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS dunkeld_im: 30 passed; not applicable: lock, frozen, levels, faults
+   setup/func/slow_1p08V_125C    0.057513 ns, u_lanes.g_lane[4].u_lane.term_im[0]$_DFF_P_/Q to u_lanes.g_lane[4].u_lane.acc_im[0][41]$_DFF_PP0_/D
+   hold/func/fast_1p32V_m40C     0.060795 ns, s_axis_tdata[19] to u_ingress.held_data[19]$_DFF_P_/D
+   port_skew/func/slow           0.11101 ns (at most 0.5), mean 2.024; 0 of 570 port registers over
+   power total                   83.45 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   goals power_mw                83.447 (at most 100)
+   ir drop/VDD, VSS              0.33683 %, 0.386 % (at most 2)
+   lvs top/dunkeld_im            compared 395879 instances, 174636 nets and 568 ports
+   drc deck                      ran 590 KLayout rules (no marker)
+   rtl                           269 of 269 outputs and 16029 of 17806 register next states proved; 0 differences in 64 random runs of 20000 cycles
+   mutants                       28 of 30 caught (1 equivalent, 2 set aside); control 19 of 20 (1 equivalent)
+
+The clone lay in /var/cache, outside the project's folder, so the lock
+check found nothing to compare (N/A). ``signoff lock`` on the same files in
+the project's folder passed. The B-step's whole sign-off was still running
+when the session stopped, and the own checks of ``make signoff`` did not
+run in that clone; they passed on the same layouts in the working build
+(scan, four-state, insertion 2.331 and 2.328 ns, hold cells 0.74%, latency
+14 cycles, footprint, SRAM origin).
+
+The project's own equivalence proof (``make equiv``) ended undecided on the
+gated RTL: no relation was found between the registers, with 67 registers
+of the reference without a partner, after 498 s, and with the reset named
+the search used up its share at 2,633 s. It is listed in the pending list,
+and sign-off's rtl check above stands in.
+
 Not run here
 ------------
 
 r22 to r25 were not judged by sign-off beyond power, and r24's only by the
-timing stage. The whole sign-off of
-both steps is the release run's (release record 1.1).
+timing stage. The B-step's whole sign-off and the release run of 1.1 are
+still to run.

@@ -76,6 +76,9 @@ r23    2026-12-24  timing stage         +0.10     0.00        +0.06      84     
 r24    2026-12-24  timing stage         -0.06                 +0.07      1         0
 r25    2026-12-24  timing stage         +0.08     0.00        +0.05      1         0      2.55
 r26    2026-12-24  timing stage         +0.06     0.00        +0.06      81        0
+r26    2026-12-24  record run           +0.06     0.00        +0.06                0      2.56
+r26 B  2026-12-24  record run           +0.04     0.00        +0.04                0      2.56
+r26    2026-12-24  sign-off, whole      +0.06     0.00        +0.06                0      2.56
 r26 B  2026-12-24  B-step ECO           +0.03                 +0.04
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
 
