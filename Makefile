@@ -394,14 +394,22 @@ SCAN_LAYOUT ?= build/bstep/final/$(TOP).def
 INSERTION_LAYOUT ?= build/bstep/eco3.odb
 INSERTION_SPEF ?= build/bstep/eco3_slow.spef
 HOLD_LAYOUT ?= build/bstep/eco3.odb
+SCAN_EN_LAYOUT ?= build/bstep/eco3.odb
+SCAN_EN_SPEF_slow ?= build/bstep/eco3_slow.spef
+SCAN_EN_SPEF_fast ?= build/bstep/eco3_fast.spef
+SCAN_EN_SDC ?= constraints/shift_b.sdc
 else
 SCAN_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/route.def $(BUILD)/place.def))
 INSERTION_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/grt.odb $(BUILD)/cts.odb))
 INSERTION_SPEF ?= $(wildcard $(BUILD)/timing/slow.spef)
+SCAN_EN_LAYOUT ?= $(BUILD)/route.odb
+SCAN_EN_SPEF_slow ?= $(BUILD)/timing/slow.spef
+SCAN_EN_SPEF_fast ?= $(BUILD)/timing/fast.spef
+SCAN_EN_SDC ?= constraints/shift.sdc
 HOLD_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/grt.odb $(BUILD)/cts.odb))
 endif
-OWN_CHECKS := check-scan check-xprop check-insertion check-hold-area check-latency check-footprint
-LAYOUT_CHECKS := check-scan check-insertion check-hold-area check-footprint
+OWN_CHECKS := check-scan check-xprop check-insertion check-hold-area check-latency check-footprint check-scan-enable
+LAYOUT_CHECKS := check-scan check-insertion check-hold-area check-footprint check-scan-enable
 export SIM_CMD
 
 # A layout check passes only on its own PASS line
@@ -437,6 +445,25 @@ check-hold-area:
 
 check-latency:
 	@checks/latency.sh
+
+# scan_en's own change between capture and unload, at the scan flops' and the
+# clock gates' test enables, one corner a session; CHECK_SCAN_EN_MAX moves
+# its late budget
+check-scan-enable:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in slow fast; do \
+	  spef=$(SCAN_EN_SPEF_slow); test $$corner = slow || spef=$(SCAN_EN_SPEF_fast); \
+	  CHECK_CORNER=$$corner CHECK_LAYOUT=$(SCAN_EN_LAYOUT) CHECK_SPEF=$$spef CHECK_SDC=$(SCAN_EN_SDC) \
+	    $(PNR_CMD) checks/scan_enable.tcl > $(CHECKS_DIR)/scan_enable_$$corner.log 2>&1 || status=1; \
+	  grep '^scan-enable: ' $(CHECKS_DIR)/scan_enable_$$corner.log \
+	    || { echo "scan-enable: FAIL $$corner no verdict, see $(CHECKS_DIR)/scan_enable_$$corner.log"; status=1; }; \
+	  grep -q '^scan-enable: PASS' $(CHECKS_DIR)/scan_enable_$$corner.log || status=1; \
+	done; test $$status -eq 0
+
+# The check must fail on a late scan_en budget
+.PHONY: test-scan-enable
+test-scan-enable:
+	@tests/scan_enable/run.sh
 
 # The abstract built by make views keeps release 1.0's outline, pins and pin order
 check-footprint:

@@ -676,7 +676,7 @@ Open items
    * - global-route overflow
      - Global route leaves 91 tracks of overflow on 81 gcell edges on r26 (5 edges on r20, 188 on r16), on Metal1, Metal3 and Metal5, tightest at the south gap's west edge where the wires of the south channels enter the centre band. The router clears them with no violation, but the target of no overflow before detailed routing is open.
    * - ``scan_en`` at the clock gates between capture and unload
-     - Neither mode times the change of ``scan_en`` at the gates' test enables, since both hold it constant. The tester must settle ``scan_en`` a scan-clock period before the next pulse (design review, finding G4).
+     - Neither sign-off mode times the change of ``scan_en``, since both hold it constant. The own check ``make check-scan-enable`` times it at the test enables of all 17,806 scan flops and 93 clock gates, with the shift mode's budget for test inputs (16 ns late and 0 ns early on the 40 ns scan clock, from the registers' mean clock arrival): on r26 and its ECO setup holds 4.81 ns and hold 0.28 ns at the worst pins (design review, finding G4). ``scan_en`` crosses up to 54 buffer stages, 16.3 ns at the slow corner, so the chip must give it the full shift budget and no faster scan clock.
    * - capture timing
      - Not timed, as described under Scan.
    * - density and the kit's extra DRC rules

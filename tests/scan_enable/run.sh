@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# The scan-enable check on a routed layout with scan_en's late budget moved
+# from 16 to 30 ns of the 40 ns scan clock: the check must fail. Needs the
+# step's layout and extraction (make final, or make bstep for OWN_STEP=b_step).
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+step=${OWN_STEP:-a_step}
+log=build/checks/$step/scan_enable_test.log
+mkdir -p "$(dirname "$log")"
+if make --no-print-directory check-scan-enable OWN_STEP="$step" CHECK_SCAN_EN_MAX=30 > "$log" 2>&1; then
+  echo "scan-enable test late: FAIL, the check passed with a 30 ns budget"
+  exit 1
+fi
+if grep -q '^scan-enable: FAIL slow: [0-9]* pin checks missing or failing' "$log" \
+    && grep -q '^scan-enable: .* max slack -' "$log"; then
+  echo "scan-enable test late: PASS, the check failed as it must ($(grep '^scan-enable: FAIL slow' "$log" | cut -d' ' -f4) pin checks at the slow corner)"
+  exit 0
+fi
+echo "scan-enable test late: FAIL, no setup miss reported"
+cat "$log"
+exit 1
