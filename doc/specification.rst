@@ -336,7 +336,8 @@ Memories
      - one write and one read a segment
 
 Every SRAM sits behind a wrapper that ties the BIST pins off and ``A_DLY``
-high. Read data goes into a register at the macro's pins with no logic in
+high. An SRAM is enabled only in a cycle in which it writes or reads, and
+never in scan mode. Read data goes into a register at the macro's pins with no logic in
 front of it, since clock to ``A_DOUT`` is 6.4 to 6.6 ns at the slow corner for
 the 512x64.
 

@@ -138,8 +138,12 @@ Other survivors:
   slot (20 vote mismatches each).
 * 21, the lane 3 operand select, as for release 1.0 above.
 * 90, the SRAM enable of delay bank 7 stuck at 1. The macro is then enabled
-  with neither read nor write, which changes nothing. Sign-off's proof ran
-  out of time on it.
+  with neither read nor write, which changes nothing at the ports but costs
+  power. Sign-off's proof ran out of time on it. The data path unit bench
+  now checks in every cycle that each delay bank's macro is enabled exactly
+  when it writes or reads and never in scan mode. A copy of the RTL with the
+  enable of every delay bank stuck at 1 fails it in ``delay`` and
+  ``fullrate``, and the RTL passes all seven tests.
 
 The locked testbench does not compare ``m_axis_tdata`` while
 ``m_axis_tvalid`` is low. A gate whose enable is forced on can change the

@@ -1073,7 +1073,8 @@ endmodule
 
 // Bound into every delay bank. The pin registers must keep their last loaded
 // value in every cycle without a load, because a register that loads more often
-// changes read_sample and y_data in slots where m_axis_tvalid is low.
+// changes read_sample and y_data in slots where m_axis_tvalid is low. The macro
+// is enabled only in cycles with a write or a read.
 module dim_bank_hold_check (
   input logic        clk,
   input logic        command_write,
@@ -1086,7 +1087,11 @@ module dim_bank_hold_check (
   input logic [8:0]  pin_addr,
   input logic        pin_half,
   input logic [31:0] pin_sample,
-  input logic [63:0] pin_rdata
+  input logic [63:0] pin_rdata,
+  input logic        scan_mode,
+  input logic        pin_write,
+  input logic        pin_read,
+  input logic        sram_enable
 );
 
   logic [8:0]  held_addr;
@@ -1124,6 +1129,10 @@ module dim_bank_hold_check (
     end
     if (rdata_loaded && pin_rdata != held_rdata) begin
       dim_datapath_tb.fail($sformatf("%m: pin_rdata %h, last loaded %h", pin_rdata, held_rdata));
+    end
+    if (sram_enable !== ((pin_write | pin_read) & ~scan_mode)) begin
+      dim_datapath_tb.fail($sformatf("%m: SRAM enable %b with write %b, read %b, scan_mode %b",
+                                     sram_enable, pin_write, pin_read, scan_mode));
     end
   end
 
