@@ -141,9 +141,9 @@ Other survivors:
   with neither read nor write, which changes nothing at the ports but costs
   power. Sign-off's proof ran out of time on it. The data path unit bench
   now checks in every cycle that each delay bank's macro is enabled exactly
-  when it writes or reads and never in scan mode. A copy of the RTL with the
-  enable of every delay bank stuck at 1 fails it in ``delay`` and
-  ``fullrate``, and the RTL passes all seven tests.
+  when it writes or reads and never in scan mode. A copy of the RTL with
+  ``pin_enable`` of every delay bank stuck at 1 (the mutant's change, made
+  in all eight banks) fails all seven tests, and the RTL passes them.
 
 The locked testbench does not compare ``m_axis_tdata`` while
 ``m_axis_tvalid`` is low. A gate whose enable is forced on can change the
