@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Equivalence of a layout netlist to the RTL, in functional mode
+# Equivalence of a layout netlist to the RTL, in functional mode, in two jobs:
+# the RTL against the synthesized netlist, then that netlist against the layout
 set -u
 
 netlist=${1:?usage: equivalence.sh NETLIST.v}
@@ -42,8 +43,9 @@ gatesyn ref --top dunkeld_im "${lib_options[@]}" --remove-port scan_out \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" $RTL_FILES > "$work/ref.log" 2>&1 \
   || fail "reference, see $work/ref.log"
 
-# Netlist copy with the scan outputs taken off
-python3 - "$netlist" "$work/in/layout.v" <<'PYTHON'
+# Netlist copies with the scan outputs taken off
+remove_scan_out() {
+  python3 - "$1" "$2" <<'PYTHON'
 import re
 import sys
 
@@ -55,25 +57,36 @@ body = re.sub(r"^ *output +(\[15:0\] +)?scan_out *;\n", "", body, flags=re.M)
 body = re.sub(r"\(scan_out\[\d+\]\)", "()", body)
 open(sys.argv[2], "w").write(header + ");" + body)
 PYTHON
-if grep -qE 'scan_out[][;),]' "$work/in/layout.v"; then
-  fail "scan_out still named in $work/in/layout.v"
-fi
+  if grep -qE 'scan_out[][;),]' "$2"; then
+    fail "scan_out still named in $2"
+  fi
+}
+remove_scan_out "$work/in/synth.v" "$work/in/synthesis.v"
+remove_scan_out "$netlist" "$work/in/layout.v"
 
-# Job file
+# The layout's repair rebuilds logic (remap cells) that the last stage of
+# the hints does not hold, and in a direct proof the detector's threshold
+# products stayed open. So the synthesized netlist stands in the middle: the
+# RTL against it with the hints, then it against the layout, as netlists.
 liberty=$(printf "'%s', " "${libs[@]}")
-sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|${EQUIV_THREADS:-4}|" \
-  -e "s|@WALL@|${EQUIV_WALL_S:-3600}|" -e "s|@MEMORY@|${EQUIV_MEMORY_GB:-12}|" \
-  tools/equivalence.yaml > "$work/job.yaml"
+for job in synthesis layout; do
+  sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|${EQUIV_THREADS:-4}|" \
+    -e "s|@WALL@|${EQUIV_WALL_S:-3600}|" -e "s|@MEMORY@|${EQUIV_MEMORY_GB:-12}|" \
+    tools/equivalence_$job.yaml > "$work/job_$job.yaml"
+done
 
-# Proof; only exit 0 is a pass, 2 is no answer
+# Proofs; only exit 0 is a pass, 2 is no answer
 cd "$work"
-rm -f report.json eqcheck.log
-start=$(date +%s)
-eqcheck --config job.yaml > run.log 2>&1
-status=$?
-seconds=$(( $(date +%s) - start ))
-tail -n 5 run.log
-if [ $status -ne 0 ]; then
-  fail "exit $status after $seconds s on $netlist, see $work/run.log"
-fi
-echo "equiv: PASS $netlist equal to the RTL in $seconds s"
+rm -f report*.json eqcheck*.log run*.log
+for job in synthesis layout; do
+  start=$(date +%s)
+  eqcheck --config job_$job.yaml > run_$job.log 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+  tail -n 3 run_$job.log
+  if [ $status -ne 0 ]; then
+    fail "$job job, exit $status after $seconds s on $netlist, see $work/run_$job.log"
+  fi
+  echo "equiv: $job job equal in $seconds s"
+done
+echo "equiv: PASS $netlist equal to the RTL"
