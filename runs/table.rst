@@ -80,6 +80,8 @@ r26    2026-12-24  record run           +0.06     0.00        +0.06             
 r26 B  2026-12-24  record run           +0.04     0.00        +0.04                0      2.56
 r26    2026-12-24  sign-off, whole      +0.06     0.00        +0.06                0      2.56
 r26 B  2026-12-24  B-step ECO           +0.03                 +0.04
+r26    2026-12-24  release 1.1          +0.06     0.00        +0.06                0      2.56
+r26 B  2026-12-24  release 1.1          +0.04     0.00        +0.04                0      2.56
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
 
 Placement figures are before the clock tree, with ideal clocks. The r3 clock
