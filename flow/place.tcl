@@ -136,6 +136,25 @@ stitch_scan_chains 16
 # die that sign-off found over the slew limit. Each load gets its own tie.
 repair_tie_fanout -separation 1
 
+# Ties of the pin registers are fixed beside them. Left free, the placement
+# moved them out of the soft-blocked channels into the band across the next
+# SRAM, and their nets came back through the channel's only exit, 106 of the
+# 279 nets there and the overflow of r26.
+set pin_ties {}
+foreach inst $pin_cells {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
+  foreach iterm [[$reset getNet] getITerms] {
+    set tie [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      $tie setPlacementStatus FIRM
+      lappend pin_ties $tie
+    }
+  }
+}
+puts "place: [llength $pin_ties] ties of pin registers kept beside them"
+lappend pin_cells {*}$pin_ties
+
 # Placement with the chains, timing-driven
 global_placement -density 0.7 -timing_driven
 estimate_parasitics -placement
