@@ -1,7 +1,7 @@
 # Trial clock tree at the slow corner
 
 source flow/setup.tcl
-load_stage place
+load_stage scan_tree
 read_constraints
 source flow/routing.tcl
 

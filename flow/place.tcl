@@ -157,6 +157,10 @@ lappend pin_cells {*}$pin_ties
 
 # Placement with the chains, timing-driven
 global_placement -density 0.7 -timing_driven
+
+# Spare clusters for metal-only changes, fixed before repair and legalization
+source flow/spares.tcl
+place_spare_clusters [spare_centres 136]
 estimate_parasitics -placement
 
 # A buffer at every switching port, then electrical repair. Later repairs
@@ -165,6 +169,28 @@ estimate_parasitics -placement
 # loads get a buffer tree only if repair takes such ports too.
 keep_port_buffers
 buffer_ports
+
+# rst_n reaches the synchronizer's first flop through a delay cell. Scan
+# shift times that path's hold from a 0 ns input delay, which the flow does
+# not repair because it takes every path from rst_n as false, and on a trial
+# of r27 it missed by 15 ps at the fast corner.
+foreach inst [$block getInsts] {
+  if {[string match {u_reset_sync.sync_first*} [$inst getName]] && [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    set data [$inst findITerm D]
+    set source [$data getNet]
+    $data disconnect
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] reset_hold_delay]
+    set delayed [odb::dbNet_create $block reset_hold_delay_net]
+    [$delay findITerm A] connect $source
+    [$delay findITerm X] connect $delayed
+    $data connect $delayed
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+    $delayed setDoNotTouch 1
+    break
+  }
+}
 repair_electrical
 
 # The legalizer takes the pin registers too, to snap them to free sites
