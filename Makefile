@@ -97,12 +97,14 @@ $(BUILD)/route.sum: $(BUILD)/grt.odb $(RC_RULES) FORCE
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	NETLIST=$(NETLIST) $(PNR_CMD) -log $(BUILD)/$*.log flow/$*.tcl > /dev/null || (tail -30 $(BUILD)/$*.log; exit 1)
 
-# Global route fails on overflow left in its last congestion table, unless
+# Global route fails on overflow in its congestion table or after repair, unless
 # signoff/pending lists the overflow as an open miss; the router then takes it
 $(BUILD)/grt.odb: $(BUILD)/grt.sum
 	NETLIST=$(NETLIST) $(PNR_CMD) -log $(BUILD)/grt.log flow/grt.tcl > /dev/null || (tail -30 $(BUILD)/grt.log; exit 1)
 	@awk '/GRT-0096/ { table = 1 } table && /^Total/ { total = $$NF; table = 0 } \
-	  END { if (total == "") { print "grt: FAIL no congestion table"; exit 2 } print "grt: overflow " total; exit (total != 0) }' \
+	  /^grt: after repair [0-9]+ gcell edges/ { repaired = $$4 } \
+	  END { if (total == "" || repaired == "") { print "grt: FAIL no congestion table or no count after repair"; exit 2 } \
+	    print "grt: overflow " total " tracks, " repaired " gcell edges after repair"; exit (total != 0 || repaired != 0) }' \
 	  $(BUILD)/grt.log; status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q '^grt_overflow ' signoff/pending; then echo "grt: overflow listed in signoff/pending"; status=0; fi; \
 	  [ $$status -eq 0 ] || { rm -f $@; exit 1; }

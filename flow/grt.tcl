@@ -36,7 +36,15 @@ repair_timing -hold -hold_margin 0.02
 set_clock_uncertainty -hold 0.04 $sram_clock_pins
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/grt_congestion.rpt
+# The router writes a congestion report only where edges stay over capacity
+set repair_report $::env(FLOW_DIR)/grt_congestion_repair.rpt
+file delete -force $repair_report
+global_route -end_incremental -congestion_report_file $repair_report
+set edges 0
+if {[file exists $repair_report]} {
+  set edges [regexp -all -line {^violation type:} [read [open $repair_report]]]
+}
+puts "grt: after repair $edges gcell edges over capacity"
 
 # Antenna diodes on the global routes, before any detailed wire
 repair_antennas sg13g2_antennanp -ratio_margin 10

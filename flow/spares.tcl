@@ -165,48 +165,67 @@ proc place_spare_clusters {centres} {
   return $placed
 }
 
-# Cluster centres: a regular grid over the band between the SRAM blocks, and
-# a line along the middle of each channel between SRAM rows, at most one
-# pitch apart. Clusters are named by row from the south and by column from
+# Cluster centres: a regular grid over the band between the SRAM blocks and
+# on into the middle gaps, and a line along the middle of each channel
+# between SRAM rows, at most one pitch apart. A channel's line ends 95 um
+# short of the gap, because every wire of the channel leaves through that
+# exit (r27). Clusters are named by row from the south and by column from
 # the west within their row.
 proc spare_centres {pitch_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set pitch [expr {round($pitch_um * $dbu)}]
+  set exit [expr {95 * $dbu}]
   set srams {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend srams [$inst getBBox]
     }
   }
+  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
   set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
   set band_bottom [tcl::mathfunc::max {*}[lmap box $srams {expr {[$box yMax] < $middle_y ? [$box yMax] : [$core yMin]}}]]
   set band_top [tcl::mathfunc::min {*}[lmap box $srams {expr {[$box yMin] > $middle_y ? [$box yMin] : [$core yMax]}}]]
+  set gap_west [tcl::mathfunc::max {*}[lmap box $srams {expr {[$box xMax] < $middle_x ? [$box xMax] : [$core xMin]}}]]
+  set gap_east [tcl::mathfunc::min {*}[lmap box $srams {expr {[$box xMin] > $middle_x ? [$box xMin] : [$core xMax]}}]]
 
-  # Band
+  # Band, and the gaps at the same pitch, clear of the gaps' edges
   set points {}
   set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
   set rows [expr {int(ceil(double($band_top - $band_bottom) / $pitch))}]
   set x_first [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
   set y_first [expr {$band_bottom + ($band_top - $band_bottom - ($rows - 1) * $pitch) / 2}]
-  for {set row 0} {$row < $rows} {incr row} {
+  set margin [expr {20 * $dbu}]
+  set row_first [expr {-int(($y_first - [$core yMin] - $margin) / $pitch)}]
+  set row_last [expr {int(([$core yMax] - $margin - $y_first) / $pitch)}]
+  for {set row $row_first} {$row <= $row_last} {incr row} {
+    set y [expr {$y_first + $row * $pitch}]
+    set in_band [expr {$row >= 0 && $row < $rows}]
     for {set column 0} {$column < $columns} {incr column} {
-      lappend points [list [expr {$x_first + $column * $pitch}] [expr {$y_first + $row * $pitch}]]
+      set x [expr {$x_first + $column * $pitch}]
+      if {$in_band || ($x >= $gap_west + $exit && $x <= $gap_east - $exit)} {
+        lappend points [list $x $y]
+      }
     }
   }
 
-  # Channels, from end to end
+  # Channels, from the core's edge to 95 um short of the gap
   foreach lower $srams {
     foreach upper $srams {
       set space [expr {[$upper yMin] - [$lower yMax]}]
       if {[$upper xMin] != [$lower xMin] || $space <= 0 || $space > 100 * $dbu} continue
       set y [expr {([$upper yMin] + [$lower yMax]) / 2}]
-      set x1 [$lower xMin]
-      set count [expr {int(ceil(double([$lower xMax] - $x1) / $pitch))}]
-      set step [expr {([$lower xMax] - $x1) / $count}]
+      if {[$lower xMin] < $middle_x} {
+        set far [expr {[$lower xMin] + $pitch / 2}]
+        set near [expr {[$lower xMax] - $exit}]
+      } else {
+        set far [expr {[$lower xMax] - $pitch / 2}]
+        set near [expr {[$lower xMin] + $exit}]
+      }
+      set count [expr {int(ceil(abs(double($near - $far)) / $pitch)) + 1}]
       for {set index 0} {$index < $count} {incr index} {
-        lappend points [list [expr {$x1 + $step / 2 + $index * $step}] $y]
+        lappend points [list [expr {$far + ($near - $far) * $index / ($count - 1)}] $y]
       }
     }
   }
