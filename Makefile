@@ -372,18 +372,27 @@ clean:
 
 FORCE:
 
-# Equivalence of the furthest layout's netlist to the RTL; EQUIV_LAYOUT picks
-# another layout (.odb or .def). The proof's commands are in tools/.
+# Equivalence of each step's layout netlist to the RTL, a proof each in the
+# step's own folder: the A-step's furthest layout and the B-step's final DEF.
+# equiv-step proves one step (OWN_STEP); EQUIV_LAYOUT picks another layout
+# (.odb or .def). The proof's commands are in tools/.
 CHECKS_DIR = build/checks/$(OWN_STEP)
-EQUIV_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/route.odb $(BUILD)/place.odb))
 
-.PHONY: equiv
+.PHONY: equiv equiv-step
 equiv:
+	@failed=""; \
+	for step in a_step b_step; do \
+	  $(MAKE) --no-print-directory equiv-step OWN_STEP=$$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || (echo "equiv failed:$$failed"; exit 1)
+
+equiv-step:
 	@mkdir -p $(CHECKS_DIR)
-	@test -n "$(EQUIV_LAYOUT)" || (echo "equiv: FAIL no layout"; exit 1)
+	@test -n "$(EQUIV_LAYOUT)" -a -f "$(EQUIV_LAYOUT)" || (echo "equiv: FAIL $(OWN_STEP) no layout $(EQUIV_LAYOUT)"; exit 1)
+	@echo "equiv: $(OWN_STEP) layout $(EQUIV_LAYOUT)"
 	NETLIST_LAYOUT=$(EQUIV_LAYOUT) NETLIST_OUT=$(CHECKS_DIR)/equiv_layout.v $(PNR_CMD) checks/write_netlist.tcl \
 	  > $(CHECKS_DIR)/equiv_netlist.log 2>&1 || (tail -5 $(CHECKS_DIR)/equiv_netlist.log; exit 1)
-	RTL_FILES="$(RTL_FILES)" tools/equivalence.sh $(CHECKS_DIR)/equiv_layout.v
+	EQUIV_DIR=$(CHECKS_DIR)/equiv RTL_FILES="$(RTL_FILES)" tools/equivalence.sh $(CHECKS_DIR)/equiv_layout.v
 
 # The project's own checks of the targets that sign-off does not measure.
 # Each prints one PASS or FAIL line; checks/README.rst lists them.
@@ -398,6 +407,7 @@ SCAN_EN_LAYOUT ?= build/bstep/eco3.odb
 SCAN_EN_SPEF_slow ?= build/bstep/eco3_slow.spef
 SCAN_EN_SPEF_fast ?= build/bstep/eco3_fast.spef
 SCAN_EN_SDC ?= constraints/shift_b.sdc
+EQUIV_LAYOUT ?= build/bstep/final/$(TOP).def
 else
 SCAN_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/route.def $(BUILD)/place.def))
 INSERTION_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/grt.odb $(BUILD)/cts.odb))
@@ -407,6 +417,7 @@ SCAN_EN_SPEF_slow ?= $(BUILD)/timing/slow.spef
 SCAN_EN_SPEF_fast ?= $(BUILD)/timing/fast.spef
 SCAN_EN_SDC ?= constraints/shift.sdc
 HOLD_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/grt.odb $(BUILD)/cts.odb))
+EQUIV_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/route.odb $(BUILD)/place.odb))
 endif
 OWN_CHECKS := check-scan check-xprop check-insertion check-hold-area check-latency check-footprint check-scan-enable
 LAYOUT_CHECKS := check-scan check-insertion check-hold-area check-footprint check-scan-enable
@@ -570,15 +581,16 @@ check-sram-origin:
 	@python3 checks/sram_origin.py --start $(BSTEP_START) --layout $(BSTEP_LAYOUT) --macros $(SRAMS)
 
 # The whole sign-off of both steps built from this checkout, with the
-# release bars, then the project's own checks on the same layouts. A release
-# run compares its figures with runs/signoff.csv and cannot write it: after a
-# change that moves them, record them first in a run of their own
-# (signoff run CONFIG --record).
+# release bars, then the equivalence proofs and the project's own checks on
+# the same layouts. A release run compares its figures with runs/signoff.csv
+# and cannot write it: after a change that moves them, record them first in
+# a run of their own (signoff run CONFIG --record).
 SIGNOFF_OUT := build/signoff_full
 .PHONY: signoff
 signoff: final views bstep
 	$(MAKE) --no-print-directory views VIEWS_STEP=b_step
 	signoff run signoff/$(TOP).toml -j 6 --release --out $(SIGNOFF_OUT)/a_step
 	signoff run signoff/$(TOP)_b.toml -j 6 --release --out $(SIGNOFF_OUT)/b_step
+	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-checks-b
