@@ -407,6 +407,7 @@ SCAN_EN_LAYOUT ?= build/bstep/eco3.odb
 SCAN_EN_SPEF_slow ?= build/bstep/eco3_slow.spef
 SCAN_EN_SPEF_fast ?= build/bstep/eco3_fast.spef
 SCAN_EN_SDC ?= constraints/shift_b.sdc
+SPARES_LAYOUT ?= build/bstep/eco3.odb
 EQUIV_LAYOUT ?= build/bstep/final/$(TOP).def
 else
 SCAN_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/route.def $(BUILD)/place.def))
@@ -417,10 +418,12 @@ SCAN_EN_SPEF_slow ?= $(BUILD)/timing/slow.spef
 SCAN_EN_SPEF_fast ?= $(BUILD)/timing/fast.spef
 SCAN_EN_SDC ?= constraints/shift.sdc
 HOLD_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/grt.odb $(BUILD)/cts.odb))
+SPARES_LAYOUT ?= $(firstword $(wildcard $(BUILD)/route.odb $(BUILD)/grt.odb $(BUILD)/cts.odb $(BUILD)/place.odb))
 EQUIV_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/route.odb $(BUILD)/place.odb))
 endif
-OWN_CHECKS := check-scan check-xprop check-insertion check-hold-area check-latency check-footprint check-scan-enable
-LAYOUT_CHECKS := check-scan check-insertion check-hold-area check-footprint check-scan-enable
+OWN_CHECKS := check-scan check-xprop check-insertion check-hold-area check-latency check-footprint check-scan-enable \
+  check-spares
+LAYOUT_CHECKS := check-scan check-insertion check-hold-area check-footprint check-scan-enable check-spares
 export SIM_CMD
 
 # A layout check passes only on its own PASS line
@@ -456,6 +459,10 @@ check-hold-area:
 
 check-latency:
 	@checks/latency.sh
+
+# Spare-cell clusters by kind, and each register's reach to the nearest one
+check-spares:
+	$(call layout_check,spares,$(SPARES_LAYOUT),spares)
 
 # scan_en's own change between capture and unload, at the scan flops' and the
 # clock gates' test enables, one corner a session; CHECK_SCAN_EN_MAX moves
