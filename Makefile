@@ -483,6 +483,11 @@ check-scan-enable:
 test-scan-enable:
 	@tests/scan_enable/run.sh
 
+# The spare check must fail on a copy of the layout with one cluster removed
+.PHONY: test-spares
+test-spares:
+	@PNR_CMD="$(PNR_CMD)" tests/spares/run.sh
+
 # The abstract built by make views keeps release 1.0's outline, pins and pin order
 check-footprint:
 	@echo "footprint: $(OWN_STEP) views build/views/$(OWN_STEP)"
