@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
       || [string match sg13g2_decap* $master_name]} {
     continue
   }
+  # Spare cells (spare_*) serve no function, so they do not dilute the share
+  if {[string match spare_* [$inst getName]]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
   incr cells

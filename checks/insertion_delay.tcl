@@ -58,6 +58,8 @@ switch -glob -- $parasitics {
 # Clock pins of every register and SRAM
 set sinks {}
 foreach pin [concat [all_registers -edge_triggered -clock_pins] [get_pins -hierarchical */A_CLK]] {
+  # Spare flops (spare_*) have their clock pin tied off
+  if {[string match spare_* [get_full_name $pin]]} continue
   dict set sinks [get_full_name $pin] $pin
 }
 set sinks [dict values $sinks]

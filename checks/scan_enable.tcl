@@ -44,6 +44,8 @@ set flops {}
 set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
+  # Spare flops (spare_*) are tied off and on no chain
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match sg13g2_sdfrbp* $master]} {
     lappend flops [$inst getName]/SCE
   } elseif {[string match sg13g2_slgcp* $master]} {

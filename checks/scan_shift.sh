@@ -10,7 +10,8 @@ out=${SCAN_OUT:-build/checks/scan}
 mkdir -p "$out"
 
 # Every scan flop of the netlist must be found on some chain
-flops=$(grep -c -E '^ *sg13g2_sdf[a-z]*_[0-9]+ ' "$netlist")
+# Spare flops (spare_*) are tied off and on no chain
+flops=$(grep -E '^ *sg13g2_sdf[a-z]*_[0-9]+ ' "$netlist" | grep -c -v -E '^ *[a-z0-9_]+ +\\?spare_')
 [ "$flops" -gt 0 ] || fail "no scan flops in $netlist"
 
 # Cell models without their timing, so the shift is zero-delay
