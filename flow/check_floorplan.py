@@ -206,7 +206,8 @@ def main():
     for net, pins in pins_of.items():
         for comp, pin in pins:
             net_of[(comp, pin)] = net
-    flops = {n for n, v in placed.items() if v[0].startswith("sg13g2_sdfrbp")}
+    # Spare flops (spare_*) are tied off and on no chain
+    flops = {n for n, v in placed.items() if v[0].startswith("sg13g2_sdfrbp") and not n.startswith("spare_")}
 
     def loads(net, pin_name):
         """Components whose pin_name is reached from net through buffers and inverters."""
