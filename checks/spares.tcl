@@ -1,5 +1,4 @@
-# Spare-cell clusters: counts by kind, each cluster complete and tied off,
-# their area, and every register's distance to the nearest cluster
+# Spare-cell clusters and every register's reach to the nearest one
 
 set_thread_count $::env(NUM_THREADS)
 read_liberty $::env(CELL_LIB_SLOW)
@@ -162,6 +161,11 @@ foreach cluster [lsort [dict keys $clusters]] {
             miss "$name drives [$net getName], not $wanted"
           } elseif {[llength [$net getITerms]] - 1 > $tie_loads_max} {
             miss "[$net getName] has [expr {[llength [$net getITerms]] - 1}] loads, at most $tie_loads_max"
+          }
+          foreach load [$net getITerms] {
+            if {![string match ${cluster}_* [[$load getInst] getName]]} {
+              miss "[$net getName] ties [[$load getInst] getName], outside $cluster"
+            }
           }
         } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
           miss "$name/$pin drives [$net getName]"
