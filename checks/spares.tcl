@@ -15,18 +15,19 @@ proc fail {message} {
 }
 
 # Contents of one cluster, as the specification's floorplan section gives
-# them: kind, master and count
+# them: kind, master, count, and the clusters that hold it (all, or even:
+# those whose column and row add up to an even number)
 set kinds {
-  inv   {sg13g2_inv_2    2}
-  nand2 {sg13g2_nand2_1  2}
-  nor2  {sg13g2_nor2_1   2}
-  and2  {sg13g2_and2_1   1}
-  or2   {sg13g2_or2_1    1}
-  xor2  {sg13g2_xor2_1   1}
-  mux2  {sg13g2_mux2_1   1}
-  sdff  {sg13g2_sdfrbp_1 1}
-  tielo {sg13g2_tielo    2}
-  tiehi {sg13g2_tiehi    1}
+  inv   {sg13g2_inv_2    2 all}
+  nand2 {sg13g2_nand2_1  2 all}
+  nor2  {sg13g2_nor2_1   2 all}
+  and2  {sg13g2_and2_1   1 all}
+  or2   {sg13g2_or2_1    1 all}
+  xor2  {sg13g2_xor2_1   1 all}
+  mux2  {sg13g2_mux2_1   1 all}
+  sdff  {sg13g2_sdfrbp_1 1 even}
+  tielo {sg13g2_tielo    2 all}
+  tiehi {sg13g2_tiehi    1 all}
 }
 set tie_loads_max 8
 
@@ -138,7 +139,7 @@ foreach cluster [lsort [dict keys $clusters]] {
       miss "$name is of no known kind"
       continue
     }
-    lassign [dict get $kinds $kind] master count
+    set master [lindex [dict get $kinds $kind] 0]
     if {[[$inst getMaster] getName] ne $master} {
       miss "$name is a [[$inst getMaster] getName], not a $master"
     }
@@ -185,8 +186,12 @@ foreach cluster [lsort [dict keys $clusters]] {
       }
     }
   }
+  scan $cluster "spare_%d_%d" column row
   dict for {kind entry} $kinds {
-    set count [lindex $entry 1]
+    lassign $entry master count holders
+    if {$holders eq "even" && ($column + $row) % 2 != 0} {
+      set count 0
+    }
     set indices [expr {[dict exists $found $kind] ? [lsort -dictionary [dict get $found $kind]] : {}}]
     set wanted {}
     for {set index 0} {$index < $count} {incr index} {
