@@ -62,27 +62,22 @@ foreach cluster [lsort [array names extent]] {
 }
 set cluster [lindex $nearest 0]
 
-# Its cells and tie nets go, dont_touch cleared first
-set cells 0
-foreach inst [$block getInsts] {
-  if {[string match ${cluster}_* [$inst getName]]} {
-    $inst setDoNotTouch 0
-    odb::dbInst_destroy $inst
-    incr cells
-  }
+# Its tie nets and cells go, once dont_touch is cleared on all of them
+set nets [lsearch -all -inline -glob [lmap net [$block getNets] {list [$net getName] $net}] "${cluster}_*"]
+set cells [lsearch -all -inline -glob [lmap inst [$block getInsts] {list [$inst getName] $inst}] "${cluster}_*"]
+foreach entry [concat $nets $cells] {
+  [lindex $entry 1] setDoNotTouch 0
 }
-set nets 0
-foreach net [$block getNets] {
-  if {[string match ${cluster}_* [$net getName]]} {
-    $net setDoNotTouch 0
-    odb::dbNet_destroy $net
-    incr nets
-  }
+foreach entry $nets {
+  odb::dbNet_destroy [lindex $entry 1]
+}
+foreach entry $cells {
+  odb::dbInst_destroy [lindex $entry 1]
 }
 set dbu [$block getDbUnitsPerMicron]
 lassign $extent($cluster) x_min y_min x_max y_max
 puts [format "spares test: removed %s at (%.1f, %.1f), %d cells and %d nets, band middle (%.1f, %.1f)" \
-  $cluster [expr {($x_min + $x_max) / 2.0 / $dbu}] [expr {($y_min + $y_max) / 2.0 / $dbu}] $cells $nets \
+  $cluster [expr {($x_min + $x_max) / 2.0 / $dbu}] [expr {($y_min + $y_max) / 2.0 / $dbu}] [llength $cells] [llength $nets] \
   [expr {$x_middle / $dbu}] [expr {$y_middle / $dbu}]]
 file mkdir [file dirname $copy]
 write_db $copy

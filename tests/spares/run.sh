@@ -8,6 +8,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 step=${OWN_STEP:-a_step}
 out=build/checks/$step/spares_test
+rm -rf "$out"
 mkdir -p "$out"
 fail() {
   echo "spares test: FAIL $*"
