@@ -29,7 +29,7 @@ export SRAM_LIBS_TYP := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_
 RTL_FILES ?= rtl/dim_pkg.sv $(filter-out rtl/dim_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
 
-.PHONY: all synth synth-units floorplan place scan-tree cts grt route final layout-picture timing check pictures ci-flow clean
+.PHONY: all synth synth-units floorplan place cts scan-tree grt route final layout-picture timing check pictures ci-flow clean
 all: final
 
 # Each stage reruns when the content of its inputs changes: a stage's .sum
@@ -84,12 +84,12 @@ $(BUILD)/pdn.sum: $(BUILD)/pins.odb FORCE
 	$(call content_sum,$(BUILD)/pins.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/pdn.tcl,$(LAYOUT_SETTINGS))
 $(BUILD)/place.sum: $(BUILD)/pdn.odb FORCE
 	$(call content_sum,$(BUILD)/pdn.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/place.tcl flow/spares.tcl flow/scan.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
-$(BUILD)/scan_tree.sum: $(BUILD)/place.odb FORCE
-	$(call content_sum,$(BUILD)/place.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/scan_tree.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
-$(BUILD)/cts.sum: $(BUILD)/scan_tree.odb FORCE
-	$(call content_sum,$(BUILD)/scan_tree.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/cts.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
-$(BUILD)/grt.sum: $(BUILD)/cts.odb FORCE
-	$(call content_sum,$(BUILD)/cts.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/grt.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
+$(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
+	$(call content_sum,$(BUILD)/place.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/cts.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
+$(BUILD)/scan_tree.sum: $(BUILD)/cts.odb FORCE
+	$(call content_sum,$(BUILD)/cts.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/scan_tree.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
+$(BUILD)/grt.sum: $(BUILD)/scan_tree.odb FORCE
+	$(call content_sum,$(BUILD)/scan_tree.odb flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/grt.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
 $(BUILD)/route.sum: $(BUILD)/grt.odb $(RC_RULES) FORCE
 	$(call content_sum,$(BUILD)/grt.odb $(RC_RULES) flow/setup.tcl flow/kit.tcl tools/layout.tcl flow/route.tcl flow/routing.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
 
@@ -111,8 +111,8 @@ $(BUILD)/grt.odb: $(BUILD)/grt.sum
 
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
-scan-tree: $(BUILD)/scan_tree.odb
 cts: $(BUILD)/cts.odb
+scan-tree: $(BUILD)/scan_tree.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 

@@ -58,6 +58,7 @@ if {[llength $flops] == 0 || [llength $gates] == 0} {
 
 # Every pin must be driven from scan_en through buffers and inverters only
 proc source_port {pin_name} {
+  global stages first_pin
   set block [ord::get_db_block]
   set iterm [$block findITerm $pin_name]
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -66,6 +67,8 @@ proc source_port {pin_name} {
       return ""
     }
     foreach bterm [$net getBTerms] {
+      set stages $depth
+      set first_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       return [$bterm getName]
     }
     set driver ""
@@ -91,8 +94,13 @@ proc source_port {pin_name} {
   return ""
 }
 
+# The tree's own delay: arrival at a pin less the arrival at the input of
+# the port's first cell, at this corner
 set bad 0
 set lines {}
+set stage_counts {}
+set latest ""
+set earliest ""
 foreach class {flops gates} {
   set worst(max) ""
   set worst(min) ""
@@ -107,6 +115,16 @@ foreach class {flops gates} {
       continue
     }
     set pin [get_pins $name]
+    lappend stage_counts $stages
+    set start [get_pins $first_pin]
+    set late [expr {[get_property $pin arrival_max_rise] - [get_property $start arrival_max_rise]}]
+    set early [expr {[get_property $pin arrival_min_rise] - [get_property $start arrival_min_rise]}]
+    if {$latest eq "" || $late > [lindex $latest 0]} {
+      set latest [list $late $name]
+    }
+    if {$earliest eq "" || $early < [lindex $earliest 0]} {
+      set earliest [list $early $name]
+    }
     foreach side {max min} {
       set slack [get_property $pin slack_$side]
       if {$slack eq "" || ![string is double $slack] || abs($slack) > 1e6} {
@@ -137,6 +155,31 @@ foreach class {flops gates} {
 
 foreach line $lines {
   puts "scan-enable: $corner $line"
+}
+if {[llength $stage_counts] == 0} {
+  fail "$corner: no pin reached from scan_en"
+}
+puts [format "scan-enable: %s tree %d to %d stages from the pin, latest %.3f ns (%s), earliest %.3f ns (%s)" $corner \
+  [tcl::mathfunc::min {*}$stage_counts] [tcl::mathfunc::max {*}$stage_counts] \
+  {*}$latest {*}$earliest]
+
+# The tree must reach every pin within one functional period at the slow
+# corner, so that scan_en may change within a functional cycle
+set period_limit 8.0
+if {[info exists ::env(CHECK_SCAN_EN_PERIOD)] && $::env(CHECK_SCAN_EN_PERIOD) ne ""} {
+  set period_limit $::env(CHECK_SCAN_EN_PERIOD)
+}
+if {$corner eq "slow" && [lindex $latest 0] > $period_limit} {
+  puts [format "scan-enable: tree delay %.3f ns over the functional period of %.1f ns" [lindex $latest 0] $period_limit]
+  incr bad
+}
+
+# The tree's transitions, which neither sign-off mode sees with scan_en held
+set slew_misses [sta::max_slew_violation_count]
+puts "scan-enable: $corner $slew_misses pins over their transition limit with scan_en free"
+if {$slew_misses > 0} {
+  report_check_types -max_slew -violators
+  incr bad
 }
 report_checks -from [get_ports scan_en] -path_delay max -digits 3
 report_checks -from [get_ports scan_en] -path_delay min -digits 3

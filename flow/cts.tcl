@@ -1,7 +1,7 @@
 # Trial clock tree at the slow corner
 
 source flow/setup.tcl
-load_stage scan_tree
+load_stage place
 read_constraints
 source flow/routing.tcl
 

@@ -1,7 +1,7 @@
 # Global route and congestion
 
 source flow/setup.tcl
-load_stage cts
+load_stage scan_tree
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -1,8 +1,11 @@
-# scan_en distribution tree, built on the placed design
+# scan_en distribution tree, built once the clock tree has placed the clock
+# gates beside their registers
 
 source flow/setup.tcl
-load_stage place
+load_stage cts
+set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 source flow/routing.tcl
 
 set block [ord::get_db_block]
@@ -244,6 +247,47 @@ foreach entry $sinks {
 puts "scan_tree: [llength $tree_cells] buffers, [llength [lsearch -all [lmap cell $tree_cells {$cell getName}] scan_en_tree_r_*]] of them repeaters,\
   [tcl::mathfunc::min {*}$stages] to [tcl::mathfunc::max {*}$stages] stages from the port buffer to a pin"
 
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The tree is timed in the shift constraints with scan_en freed, since the
+# flow's constraints hold its paths false
+unset_path_exceptions -from [get_ports {scan_en scan_mode rst_n}]
+read_sdc constraints/shift.sdc
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock scan_clk [get_ports scan_en]
+
+# Each driver of the tree takes the smallest buffer that gives its loads
+# 0.3 ns of transition or less at the slow corner. Sized by level alone,
+# leaves whose group spread far (built before the clock tree moved the gates)
+# reached 1.35 ns once routed, over the 1.2 ns limit (r27 trial).
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slew_aim 0.3
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set resized 0
+  foreach inst [concat [list $port_buffer] $tree_cells] {
+    set worst 0.0
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    set size [lsearch $sizes [[$inst getMaster] getName]]
+    if {$worst > $slew_aim && $size >= 0 && $size < [llength $sizes] - 1} {
+      $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
+      incr resized
+    }
+  }
+  puts "scan_tree: sizing pass $pass, $resized buffers upsized"
+  if {$resized == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
 # The tree stays as built: later repairs would split and resize it for
 # timing that no mode has, since both hold scan_en constant
 $port_buffer setDoNotTouch 1
@@ -253,25 +297,16 @@ foreach inst $tree_cells {
   $inst setDoNotTouch 1
 }
 
-detailed_placement
-check_placement
-estimate_parasitics -placement
+set sized {}
+foreach inst $tree_cells {
+  dict incr sized [[$inst getMaster] getName]
+}
+puts "scan_tree: buffers by size $sized"
 
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-save_stage scan_tree
-
-# Arrival at the test enables from scan_en's own edge at the port, timed in
-# the shift constraints with scan_en freed, since the flow's constraints
-# hold its paths false
-unset_path_exceptions -from [get_ports {scan_en scan_mode rst_n}]
-read_sdc constraints/shift.sdc
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 -clock scan_clk [get_ports scan_en]
+# Arrival at the test enables from scan_en's own edge at the port
 set latest 0.0
 set earliest 1e9
+set slowest 0.0
 set timed 0
 foreach entry $sinks {
   set iterm [lindex $entry 2]
@@ -281,7 +316,10 @@ foreach entry $sinks {
   incr timed
   set latest [expr {max($latest, $time)}]
   set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
+  set slowest [expr {max($slowest, [get_property $pin slew_max])}]
 }
-puts [format "scan_tree: arrival at %d of %d test enables earliest %.3f ns (fast corner), latest %.3f ns (slow corner), placement estimate" \
-  $timed [llength $sinks] $earliest $latest]
+puts [format "scan_tree: arrival at %d of %d test enables earliest %.3f ns (fast corner), latest %.3f ns (slow corner), transition %.3f ns at most, placement estimate" \
+  $timed [llength $sinks] $earliest $latest $slowest]
 
+check_placement
+save_stage scan_tree
