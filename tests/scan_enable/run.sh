@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The scan-enable check on a routed layout must fail with scan_en's late
-# budget moved from 16 to 30 ns of the 40 ns scan clock, and with the tree's
+# budget moved from 16 to 38 ns of the 40 ns scan clock, and with the tree's
 # bound cut from 8 ns to 1 ns. Needs the step's layout and extraction (make
 # final, or make bstep for OWN_STEP=b_step).
 set -u
@@ -9,8 +9,8 @@ cd "$root"
 step=${OWN_STEP:-a_step}
 log=build/checks/$step/scan_enable_test.log
 mkdir -p "$(dirname "$log")"
-if make --no-print-directory check-scan-enable OWN_STEP="$step" CHECK_SCAN_EN_MAX=30 > "$log" 2>&1; then
-  echo "scan-enable test late: FAIL, the check passed with a 30 ns budget"
+if make --no-print-directory check-scan-enable OWN_STEP="$step" CHECK_SCAN_EN_MAX=38 > "$log" 2>&1; then
+  echo "scan-enable test late: FAIL, the check passed with a 38 ns budget"
   exit 1
 fi
 if grep -q '^scan-enable: FAIL slow: [0-9]* pin checks missing or failing' "$log" \

@@ -1,5 +1,5 @@
-r27: global-route overflow at the exit of the channel over delay line 6
-=======================================================================
+r27: the overflow at its cause, spare cells and the scan-enable tree
+====================================================================
 
 r26 left 91 tracks of overflow on 81 gcell edges at its first global route,
 tightest at (748.8, 460.8) to (777.6, 489.6) um. That spot lies inside the
@@ -166,7 +166,7 @@ slack of global route after its repair:
      - 65 on 61
      - +0.37 ns
      - +0.09 ns
-   * - r27
+   * - r26 with the ties fixed
      - 2,104.8 x 2,948.4
      - 0
      - 0
@@ -178,7 +178,7 @@ slack of global route after its repair:
      - +0.296 ns
      - +0.085 ns
 
-r20's row is from the run table. The r26 and r27 slacks were read again
+r20's row is from the run table. The r26 slacks and those with the ties fixed were read again
 on the global-route databases to three places; the others are the two
 places of the stage's log. The total global-route wire length fell from
 14.74 to 13.67 m, and the tightest area of the die is now (1843.2, 1814.4)
@@ -187,22 +187,22 @@ Metal2 at (792.0, 2181.6) um, 14 routes on 13 tracks, at the north gap's
 west edge where r20's five edges were. The flow's global-route check reads
 the first table and gives 0.
 
-What was left
--------------
+The ties fixed on r26's flow, routed
+------------------------------------
 
-r27 was routed and timed by the flow's timing stage, but not judged by
-sign-off. The router left 0 violations, as on r26, and the route stage read
-setup +0.08 ns and hold +0.02 ns (r26: +0.01 and +0.06 ns). The timing
+That layout was routed and timed by the flow's timing stage, but not judged
+by sign-off. The router left 0 violations, as on r26, and the route stage
+read setup +0.08 ns and hold +0.02 ns (r26: +0.01 and +0.06 ns). The timing
 stage reads:
 
-======  ======  =====  ==========  ==========
-Mode    Corner  Check  r26         r27
-======  ======  =====  ==========  ==========
+======  ======  =====  ==========  ==============
+Mode    Corner  Check  r26         ties fixed
+======  ======  =====  ==========  ==============
 func    slow    setup  +0.0573 ns  +0.1188 ns
 func    fast    hold   +0.0609 ns  +0.0243 ns
 shift   slow    hold   +0.1908 ns  +0.1233 ns
 shift   fast    hold   +0.0609 ns  -0.0151 ns
-======  ======  =====  ==========  ==========
+======  ======  =====  ==========  ==============
 
 The hold miss in shift at the fast corner is rst_n into the reset
 synchronizer's first flop:
@@ -217,14 +217,55 @@ synchronizer's first flop:
    1.03    1.03   clock network delay (propagated)
   -0.02   slack (VIOLATED)
 
-The flow takes every path from rst_n as false (setup.tcl, since a free
-scan_mode opens the synchronizer's bypass to every register), so no stage
-repairs this hold path, while the shift constraints time it from the mean
-clock arrival with no input delay. On r26 the same path passed by
-+0.114 ns, with three electrical buffers on rst_n and the flop's clock at
-0.965 ns. The ties do not touch this path, but the new placement moved its
-buffers and the flop's clock, as any new placement can, and r27 cannot be
-signed off until the flow repairs such paths.
+The flow takes every path from rst_n as false, since a free scan_mode opens
+the synchronizer's bypass to every register, so no stage repairs this hold
+path, while the shift constraints time it from the mean clock arrival with
+no input delay. On r26 it passed by +0.114 ns by chance of placement. r27
+puts a delay cell (``sg13g2_dlygate4sd3_1``) between rst_n's port buffer
+and the synchronizer's first flop, placed right after the port buffers.
 
-The own checks (insertion delay, hold cells, scan), the power check and the
-later stages of the release were not run on r27.
+Spares and the scan-enable tree on top
+--------------------------------------
+
+r27 adds the spare clusters and the ``scan_en`` tree of the specification
+(Floorplan, and Clocks, reset and scan) to the fixed ties. Each step was
+judged at global route:
+
+* Spares placed from end to end of every channel gave no overflow at the
+  first global route, but the repair's incremental route left 33 gcell
+  edges over capacity, again at delay line 6's exit (x 705 to 784 um), with
+  a cluster at x 720 to 738 um. With the channel lines ending 100 um short
+  of the gaps the same run left none, but 132 registers lay beyond 100 um of
+  a cluster, most at the channel ends and one clock gate in the south gap.
+  The lines now end 95 um short of the gaps, and the band's grid goes on
+  into the gaps: no register is farther than 97.8 um.
+* The tree, first built on the placed design, missed where the clock tree
+  then moved the delay banks' command gates (350 um, behind an SRAM), and
+  eight test enables saw 1.31 to 1.35 ns of transition once routed, which
+  the scan-enable check found. The tree stage now follows the clock tree and
+  sizes each buffer for 0.3 ns of transition at its loads.
+
+The routed r27
+--------------
+
+================================  ===============  ===============
+Figure                            r26              r27
+================================  ===============  ===============
+Overflow, first global route      91 on 81 edges   0
+Edges over after repair           89               0
+Setup, global route               +0.262 ns        +0.31 ns
+Hold, global route                +0.088 ns        +0.09 ns
+Setup, timing stage (func slow)   +0.0573 ns       +0.0679 ns
+Hold, timing stage (fast)         +0.0609 ns       +0.0617 ns
+scan_en stages, latest (slow)     54, 16.3 ns      7 to 11, 2.53 ns
+Spare clusters, cells, area       none             270, 3,645, 1.55%
+Farthest register from a spare    -                97.8 um
+Router violations                 0                0
+================================  ===============  ===============
+
+Sign-off's routing check on the first routed r27 read one Metal1 spacing
+fault at the Q pin of ``u_read_sequencer.proj_vector[200]`` (615.1, 1068.9
+um), where the router had left three patches 25 nm apart and its own check
+passed them. Routing that net again gave the same patches. The route stage
+now moves that register one site east and routes its nets again, and the
+patches are gone.
