@@ -554,6 +554,52 @@ pulse of ``scan_clk``. In capture ``scan_en`` is low and the functional enable
 decides. A gated bank then captures only where its enable, computed from the
 shifted-in state, is high, and keeps its shifted-in value otherwise.
 
+Scan-enable tree
+----------------
+
+``scan_en`` drives the test enables of all 17,806 scan flops and 93 clock
+gates, 17,899 pins. Its tree is built in a layout stage of its own right
+after the clock tree, which places the clock gates beside their registers,
+from the pin in the south gap. Later repairs and the B-step ECO leave it as
+built, since both sign-off modes hold ``scan_en`` constant and repair would
+split and resize it for timing that no mode has. Every buffer drives eight
+loads at most, the kit's fanout limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - placed
+   * - port buffer
+     - one ``sg13g2_buf_8``
+     - at the pin on the south edge
+   * - root
+     - one ``sg13g2_buf_16``
+     - 20 um into the centre band above the pin
+   * - regions
+     - a ``sg13g2_buf_16`` for each quarter of the band, and a ``sg13g2_buf_16`` head for each SRAM block in the middle of its gap, which feeds a ``sg13g2_buf_8`` for each channel side (six in the north, four in the south)
+     - band quarters at the mean position of their pins, channel buffers likewise
+   * - groups
+     - below each region, groups of about equal size, cut by halving along the longer side of their extent, with eight groups under a buffer at most: ``sg13g2_buf_8`` three or more levels above the pins, ``sg13g2_buf_4`` two levels above, ``sg13g2_buf_2`` on the pins
+     - at the mean position of the group's pins
+   * - repeaters
+     - ``sg13g2_buf_8`` every 500 um on a branch that runs further, first north or south from the parent and then along the channel or the band
+     - along that route
+
+A clock gate's test enable joins the group of the scan flops around it, so
+the gates need no branch of their own. Once placed, each buffer of the tree
+is sized up until its loads see 0.3 ns of transition or less at the slow
+corner by the placement estimate.
+
+On r27 the tree has 2,720 buffers, 30 of them repeaters, and a pin lies 7 to
+11 stages from the ``scan_en`` pin. ``scan_en`` reaches the last pin 2.53 ns
+after its own edge at the slow corner and the first 0.53 ns after it at the
+fast corner (``make check-scan-enable``), well within the functional period
+of 8 ns, so ``scan_en`` may change within one functional cycle. Placement's
+repair had left it 54 stages and 16.3 ns on r26.
+
+
 Sizes and margins
 =================
 
@@ -673,6 +719,74 @@ Every SRAM keeps its kit orientation or its mirror, so its Metal4 supply pins
 run north-south and are crossed by the Metal5 straps of the grid. Ingress pins
 sit on the west edge and egress pins on the east edge, both along the centre
 band.
+
+Spare cells
+-----------
+
+Spare cells let a logic fix be made in the metal and via layers alone, once
+the base layers are taped out. They stand in clusters on a regular grid at
+a pitch of 136 um, 16 columns by 12 rows over the centre band, continued
+into the middle gaps where a column lies 95 um or more inside a gap's
+edges, and in a line along the middle of each channel side, at most one
+pitch apart, from the core's edge to 95 um short of the gap. Every wire of
+a channel leaves it through that end, and with a cluster there the repair
+routes of a trial overflowed 33 gcell edges at delay line 6's exit. A
+cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 2
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+   * - ``and2``
+     - ``sg13g2_and2_1``
+     - 1
+   * - ``or2``
+     - ``sg13g2_or2_1``
+     - 1
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+   * - ``sdff``
+     - ``sg13g2_sdfrbp_1``
+     - 1 in every second cluster (column and row adding up to an even number)
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 2
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1
+
+Each cell is named ``spare_<column>_<row>_<kind>_<n>``, with rows counted
+from the south and columns from the west within their row, so an ECO
+script finds the nearest spare of a kind from the names and places alone.
+Every input is tied through one of the cluster's three tie nets
+(``spare_<column>_<row>_lo_0``, ``_lo_1`` and ``_hi``, eight loads each at
+most) and every output is left open. The clusters are placed right after
+the timing-driven global placement, on legal sites within 40 um and eight
+rows of their grid point, clear of the pin registers. They are fixed and
+marked dont_touch, so repair, fill and the B-step ECO leave them in place.
+The spare flop's clock is tied low, so it is no sink of the clock tree.
+On r27 the 270 clusters hold 3,645 cells (540 each of ``inv``, ``nand2``,
+``nor2`` and ``tielo``, 270 each of ``and2``, ``or2``, ``xor2``, ``mux2``
+and ``tiehi``, and 135 flops) on 40,661 um2, 1.55% of the routed
+standard-cell area, and the farthest of the 17,899 registers (scan flops
+and clock gates) lies 97.8 um from its nearest cluster (``make
+check-spares``).
+
 
 Power grid
 ==========
