@@ -218,8 +218,8 @@ r26 (run record r22 to r26).
      - the change of ``scan_en`` at the gates' test enable between capture and unload is timed in no mode
      - After a capture pulse with a gate's enable low, a late ``scan_en`` would drop the first unload pulse of that bank.
      - minor
-     - Both sign-off modes still hold ``scan_en`` constant (``func`` at 0, ``shift`` at 1), as for release 1.0's 16 gates. The change is timed by an own check instead: the shift SDC with ``scan_en``'s case analysis taken off, so that ``scan_en`` keeps the 16 ns and 0 ns budgets of the other test inputs on the 40 ns scan clock, at the test enables of all scan flops and clock gates. ``scan_en`` reaches them through a buffer tree of up to 54 stages, 16.3 ns at the slow corner, which leaves no room for a faster scan clock.
-     - ``make check-scan-enable`` on both steps of r26 (setup 4.811 ns, hold 0.282 ns at the worst pins), and its test with a 30 ns budget, which fails
+     - Both sign-off modes still hold ``scan_en`` constant (``func`` at 0, ``shift`` at 1), as for release 1.0's 16 gates. The change is timed by an own check instead: the shift SDC with ``scan_en``'s case analysis taken off, so that ``scan_en`` keeps the 16 ns and 0 ns budgets of the other test inputs on the 40 ns scan clock, at the test enables of all scan flops and clock gates. On r26 ``scan_en`` reached them through what repair had left, up to 54 stages and 16.3 ns at the slow corner. From r27 a tree stage of its own builds and sizes its tree (specification, Scan-enable tree): 7 to 11 stages and 2.53 ns at the slow corner, within one functional period, which the check now bounds at 8 ns.
+     - ``make check-scan-enable`` on both steps of r27 (setup 20.422 ns, hold 0.365 ns at the worst pins, tree 2.527 ns at most), and its test with a 38 ns budget and a 1 ns bound on the tree, both of which fail
    * - G5
      - the reset rule and the table disagreed
      - The specification said every register has an asynchronous clear, but only seven gates open during reset.

@@ -72,6 +72,55 @@ further down the tree, so the chip's tree has that much less to spend in
 front of ``clk``. The scan-shift figures open every gate, as ``scan_en``
 does.
 
+Release 1.2 (in work)
+=====================
+
+Release 1.2's layout r27 keeps 1.1's RTL, ports, outline and pins (the
+footprint check on both steps' abstracts). For the chip it changes three
+things. ``scan_en`` now has a planned tree, which reaches every scan flop
+and clock gate within 2.53 ns at the slow corner and 0.53 ns at the
+earliest at the fast corner, so it may change within one functional cycle,
+and its setup holds 20.4 ns on the 40 ns scan clock. 270 clusters of spare
+cells let a fix be made in the metal and via layers alone. A delay cell
+stands between ``rst_n``'s pin and the reset synchronizer. The power and
+drop stay as in 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r26)
+     - r27
+     - run
+   * - power, workload (typical corner)
+     - 83.4 mW
+     - 83.4 mW
+     - sign-off record runs
+   * - static drop, VDD and VSS, workload
+     - 0.34% and 0.39%
+     - 0.35% and 0.34%
+     - sign-off record runs
+   * - static drop at the timer's default activity
+     - 1.25% and 1.18% at 412 mW
+     - 1.17% and 1.19% at 417 mW
+     - hand-off views
+   * - power and drop in scan shift (25 MHz)
+     - 62.0 mW, 0.38% and 0.39%
+     - 61.8 mW, 0.29% and 0.32%
+     - hand-off views
+   * - ``scan_en`` tree, latest at the slow corner
+     - 16.3 ns, 54 stages
+     - 2.53 ns, 7 to 11 stages
+     - own check
+   * - insertion at the latest register (slow, maximum RC)
+     - 2.331 ns
+     - 2.341 ns
+     - own check
+   * - port-register skew, clock slew (func)
+     - 0.11 ns, 91 ps
+     - 0.17 ns, 84 ps
+     - sign-off clocks check (r27 before the route stage's one-site move)
+
 Outline and pins
 ================
 
@@ -674,9 +723,9 @@ Open items
    * - item
      - state
    * - global-route overflow
-     - Global route leaves 91 tracks of overflow on 81 gcell edges on r26 (5 edges on r20, 188 on r16), on Metal1, Metal3 and Metal5, tightest at the south gap's west edge where the wires of the south channels enter the centre band. The router clears them with no violation, but the target of no overflow before detailed routing is open.
+     - Global route on r27 leaves no overflow, before or after its repair (91 tracks on 81 gcell edges on r26, whose cause was the ties of the SRAM pin registers; run record r27).
    * - ``scan_en`` at the clock gates between capture and unload
-     - Neither sign-off mode times the change of ``scan_en``, since both hold it constant. The own check ``make check-scan-enable`` times it at the test enables of all 17,806 scan flops and 93 clock gates, with the shift mode's budget for test inputs (16 ns late and 0 ns early on the 40 ns scan clock, from the registers' mean clock arrival): on r26 and its ECO setup holds 4.81 ns and hold 0.28 ns at the worst pins (design review, finding G4). ``scan_en`` crosses up to 54 buffer stages, 16.3 ns at the slow corner, so the chip must give it the full shift budget and no faster scan clock.
+     - Neither sign-off mode times the change of ``scan_en``, since both hold it constant. The own check ``make check-scan-enable`` times it at the test enables of all 17,806 scan flops and 93 clock gates, with the shift mode's budget for test inputs (16 ns late and 0 ns early on the 40 ns scan clock, from the registers' mean clock arrival): on r27 setup holds 20.42 ns and hold 0.39 ns at the worst pins, and 20.47 and 0.37 ns on its ECO (design review, finding G4). The tree's own delay is 2.53 ns at the slow corner at most, within the 8 ns functional period.
    * - capture timing
      - Not timed, as described under Scan.
    * - density and the kit's extra DRC rules

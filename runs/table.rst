@@ -82,6 +82,11 @@ r26    2026-12-24  sign-off, whole      +0.06     0.00        +0.06             
 r26 B  2026-12-24  B-step ECO           +0.03                 +0.04
 r26    2026-12-24  release 1.1          +0.06     0.00        +0.06                0      2.56
 r26 B  2026-12-24  release 1.1          +0.04     0.00        +0.04                0      2.56
+r27    2026-12-25  global route         +0.31     0.00        +0.09      0
+r27    2026-12-25  timing stage         +0.07     0.00        +0.06      0         0
+r27    2026-12-25  record run           +0.07     0.00        +0.06                0      2.62
+r27 B  2026-12-25  B-step ECO           +0.05                 +0.04
+r27 B  2026-12-25  record run           +0.07     0.00        +0.04                0      2.62
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
 
 Placement figures are before the clock tree, with ideal clocks. The r3 clock
@@ -98,4 +103,5 @@ sign-off rows the kit's deck's markers. "r20 B" is the B-step ECO on r20 (the re
 whose hold figure is at 60 ps of uncertainty. r22 to r26 carry the clock
 gates of release 1.1 (run record r22 to r26); their timing-stage rows are
 the flow's timing of the routed layout at the sign-off corners, and r22 to
-r25 have a core smaller than release 1.0's.
+r25 have a core smaller than release 1.0's. r27 adds the spare cells, the
+``scan_en`` tree and the fixed ties of release 1.2 (run record r27).
