@@ -87,6 +87,8 @@ r27    2026-12-25  timing stage         +0.07     0.00        +0.06      0      
 r27    2026-12-25  record run           +0.07     0.00        +0.06                0      2.62
 r27 B  2026-12-25  B-step ECO           +0.05                 +0.04
 r27 B  2026-12-25  record run           +0.07     0.00        +0.04                0      2.62
+r27    2026-12-25  release 1.2          +0.07     0.00        +0.06                0      2.62
+r27 B  2026-12-25  release 1.2          +0.07     0.00        +0.04                0      2.62
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
 
 Placement figures are before the clock tree, with ideal clocks. The r3 clock
