@@ -36,3 +36,9 @@ proc repair_setup_in_place {margin} {
   repair_timing -setup -setup_margin $margin -sequence "size,buffer" -skip_pin_swap -skip_gate_cloning \
     -skip_last_gasp -skip_cell_moves -skip_remap -copy_registers off
 }
+
+# Detailed routing that leaves antennas to a later check: the router's own
+# cure can add cells, which a metal-only change must not
+proc route_without_antenna_cure {args} {
+  detailed_route -skip_antennas {*}$args
+}
