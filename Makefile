@@ -569,6 +569,33 @@ BSTEP_LAYOUT ?= $(BSTEP_DIR)/final/$(TOP).def
 check-sram-origin:
 	@python3 checks/sram_origin.py --start $(BSTEP_START) --layout $(BSTEP_LAYOUT) --macros $(SRAMS)
 
+# Metal-only change rehearsed on the routed B-step database, taken as it is,
+# into a folder of its own. METAL_ECO_MOVE=1 also moves one cell, which
+# sign-off's frozen check must catch: give that run another METAL_ECO_DIR.
+METAL_ECO_INPUT ?= $(BSTEP_DIR)/eco3.odb
+METAL_ECO_DIR ?= build/metal_eco
+METAL_ECO_MOVE ?= 0
+METAL_ECO_SCRIPTS := flow/setup.tcl flow/kit.tcl flow/routing.tcl tools/layout.tcl eco/bstep_setup.tcl eco/metal_only.tcl
+
+.PHONY: metal-eco
+metal-eco: $(METAL_ECO_DIR)/final/$(TOP).gds
+
+$(METAL_ECO_DIR)/metal_eco.sum: FORCE
+	@test -f $(METAL_ECO_INPUT) || (echo "metal-eco: FAIL no B-step database $(METAL_ECO_INPUT)"; exit 1)
+	$(call content_sum,$(METAL_ECO_INPUT) $(METAL_ECO_SCRIPTS) flow/gds_merge.py $(KIT_GDS),$(LAYOUT_SETTINGS) METAL_ECO_MOVE=$(METAL_ECO_MOVE))
+
+# The script fails the stage where any other net's wire or any cell's place
+# changed; its summary lines start with metal-eco
+$(METAL_ECO_DIR)/final/$(TOP).gds: $(METAL_ECO_DIR)/metal_eco.sum
+	METAL_ECO_INPUT=$(METAL_ECO_INPUT) METAL_ECO_DIR=$(METAL_ECO_DIR) METAL_ECO_MOVE=$(METAL_ECO_MOVE) \
+	  $(PNR_CMD) -log $(METAL_ECO_DIR)/metal_eco.log eco/metal_only.tcl > /dev/null \
+	  || (grep '^metal-eco: ' $(METAL_ECO_DIR)/metal_eco.log; tail -20 $(METAL_ECO_DIR)/metal_eco.log; exit 1)
+	@grep '^metal-eco: ' $(METAL_ECO_DIR)/metal_eco.log
+	$(PYTHON_EXE) flow/gds_merge.py --def $(METAL_ECO_DIR)/final/$(TOP).def --top $(TOP) --out $@.tmp \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(KIT_GDS) --map $(PLATFORM_DIR)/sg13g2.map > $(METAL_ECO_DIR)/gds.log 2>&1 \
+	  || (tail -20 $(METAL_ECO_DIR)/gds.log; exit 1)
+	mv $@.tmp $@
+
 # The whole sign-off of both steps built from this checkout, with the
 # release bars, then the project's own checks on the same layouts. A release
 # run compares its figures with runs/signoff.csv and cannot write it: after a
