@@ -111,7 +111,8 @@ global_route -start_incremental
 
 # Buffer pair: driver to the first inverter, first to second, second to the
 # load. The spares and their tie nets are dont_touch, which odb honours on
-# connect, so the flag is lifted for the edit and set again after it.
+# connect and disconnect, so the flag is lifted for the edit and set again
+# after it.
 foreach object [list $first $second $tie_net] {
   $object setDoNotTouch 0
 }
