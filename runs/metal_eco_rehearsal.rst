@@ -168,3 +168,29 @@ What failed or went unchecked
   ``lo_0`` with the flop's and the AND gate's inputs. One buffer pair uses
   up its cluster's inverters, so a fix that needs more goes to a farther
   cluster. The nearest one to this load was already 77.3 um away.
+
+On release 1.2's B-step
+-----------------------
+
+The same script ran unchanged on release 1.2's B-step database (final DEF
+9945d66e..., the release run's), in the main build folder, in 22 s:
+
+.. code-block:: text
+
+   metal-eco: spares spare_03_15_inv_0 and spare_03_15_inv_1 of cluster spare_03_15, 73.7 um from the load
+   metal-eco: nets rerouted 4 (_064526_, spare_03_15_lo_0, metal_eco_inner, metal_eco_outer), cells changed 0, cells moved 0, other nets' wires unchanged 176579 of 176579
+   metal-eco: router markers 0, antenna violations 0, touched nets without wire 0
+
+Sign-off's frozen and equivalence checks on it passed (``signoff run
+signoff/dunkeld_im_metal.toml -j 2 --only frozen,equiv --out
+build/signoff_metal_rel``, 216 s): ``base_layers``, ``clock_tree``, ``pins``,
+``pin_order`` and ``outline`` 0 changes each, ``nets_rerouted`` 4, and equiv
+6 of 6. Routing, DRC and LVS were not run again on this layout, only on the
+trial's above.
+
+With ``METAL_ECO_MOVE=1`` the script moved ``rebuffer22735`` by 1.92 um into
+a fill cell's place, and its own routing check then stopped the stage
+(``metal-eco: FAIL routing not clean``, one antenna violation after the
+reroute of the moved cell's nets), so no layout was written for sign-off's
+frozen check. The failure of that check on a moved cell stands on the
+trial's run above.
