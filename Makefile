@@ -40,6 +40,22 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Gates on a routed step: each prints one line that starts with its name
+# and PASS or FAIL. A miss (status 1 with that FAIL line) passes only while
+# signoff/pending lists the gate's key, and says so. A report or database
+# that cannot be read (status 2, or no verdict) never passes.
+GATES_DIR ?= build/gates
+PENDING ?= signoff/pending
+define gate
+	@mkdir -p $(GATES_DIR)
+	@$(3) > $(GATES_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep '^$(2): ' $(GATES_DIR)/$(1).log || { echo "$(2): FAIL no verdict, see $(GATES_DIR)/$(1).log"; status=2; }; \
+	  if [ $$status -eq 0 ] && ! grep -q '^$(2): PASS' $(GATES_DIR)/$(1).log; then status=2; fi; \
+	  if [ $$status -eq 1 ] && grep -q '^$(2): FAIL' $(GATES_DIR)/$(1).log && grep -q '^$(1) ' $(PENDING); then \
+	    echo "$(2): passed as a listed miss ($(1) in $(PENDING))"; status=0; fi; \
+	  exit $$status
+endef
+
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -114,7 +130,20 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 scan-tree: $(BUILD)/scan_tree.odb
 grt: $(BUILD)/grt.odb
+
+# The routed layout leaves no router violation and no signal net unrouted
+# (keys router_drc and unrouted_nets)
+ROUTER_REPORT ?= $(BUILD)/route_drc.rpt
+UNROUTED_LAYOUT ?= $(BUILD)/route.odb
+.PHONY: gate-router gate-unrouted
 route: $(BUILD)/route.odb
+	@$(MAKE) -k --no-print-directory gate-router gate-unrouted
+
+gate-router:
+	$(call gate,router_drc,router-drc,python3 checks/routed.py router --step a_step $(ROUTER_REPORT))
+
+gate-unrouted:
+	$(call gate,unrouted_nets,unrouted,CHECK_STEP=a_step CHECK_LAYOUT=$(UNROUTED_LAYOUT) $(PNR_CMD) checks/unrouted.tcl)
 
 # Final DEF and netlist, and the GDS merged with the kit's layouts by KLayout
 PYTHON_EXE ?= python3
@@ -157,6 +186,8 @@ TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/
 timing_scale_slow := 1.12
 timing_scale_fast := 0.88
 timing: $(TIMING_REPORTS)
+	@$(MAKE) --no-print-directory gate-slack
+
 $(BUILD)/timing/extract.sum: $(FINAL_DIR)/$(TOP).gds FORCE
 	$(call content_sum,$(FINAL_DIR)/$(TOP).def flow/views_extract.tcl tools/tools.mk,$(OPENROAD))
 $(BUILD)/timing/reports.sum: $(BUILD)/route.odb FORCE
@@ -179,6 +210,12 @@ $(BUILD)/timing/%.rpt: $(BUILD)/timing/$$(lastword $$(subst _, ,$$*)).spef $(BUI
 	  $(PNR_CMD) -log $@.log flow/timing.tcl > /dev/null || (tail -30 $@.log; exit 1)
 	mv $@.log $@
 	@grep -E "^timing: (func|shift)|^worst slack" $@
+
+# No negative setup or hold slack in any mode and corner (key routed_slack)
+SLACK_REPORTS ?= $(TIMING_REPORTS)
+.PHONY: gate-slack
+gate-slack:
+	$(call gate,routed_slack,routed-slack,python3 checks/routed.py slack --step a_step $(SLACK_REPORTS))
 
 # Floorplan and scan targets on the placed design
 check: $(BUILD)/place.odb
@@ -526,6 +563,7 @@ BSTEP_TIMING := $(foreach layout,astep eco,$(foreach mode,func shift,$(BSTEP_DIR
 
 .PHONY: bstep check-sram-origin
 bstep: $(BSTEP_DIR)/final/$(TOP).gds $(BSTEP_DIR)/eco_report.txt
+	@$(MAKE) -k --no-print-directory gate-bstep-slack gate-bstep-router gate-bstep-unrouted
 .SECONDARY: $(foreach round,1 2 3,$(BSTEP_DIR)/eco$(round).odb $(BSTEP_DIR)/eco$(round)_slow.spef)
 
 # DEF and parasitics at sign-off's corners of the A-step layout and of each
@@ -590,6 +628,23 @@ $(BSTEP_DIR)/final/$(TOP).gds: $(BSTEP_DIR)/final.sum
 	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(KIT_GDS) --map $(PLATFORM_DIR)/sg13g2.map > $(BSTEP_DIR)/gds.log 2>&1 \
 	  || (tail -20 $(BSTEP_DIR)/gds.log; exit 1)
 	mv $@.tmp $@
+
+# Gates on the B-step layout after the ECO, as on the A-step's (keys
+# bstep_routed_slack, bstep_router_drc and bstep_unrouted_nets). The router
+# report is the last routing round's: a round with nothing to mend copies its
+# input and writes none.
+BSTEP_SLACK_LOGS ?= $(foreach mode,func shift,$(BSTEP_DIR)/timing_eco_$(mode).log)
+BSTEP_ROUTER_REPORT ?= --rounds $(foreach round,1 2 3,$(BSTEP_DIR)/eco$(round).log) --before $(dir $(ASTEP_ODB))route_drc.rpt
+BSTEP_UNROUTED_LAYOUT ?= $(BSTEP_DIR)/eco3.odb
+.PHONY: gate-bstep-slack gate-bstep-router gate-bstep-unrouted
+gate-bstep-slack:
+	$(call gate,bstep_routed_slack,routed-slack,python3 checks/routed.py slack --step b_step $(BSTEP_SLACK_LOGS))
+
+gate-bstep-router:
+	$(call gate,bstep_router_drc,router-drc,python3 checks/routed.py router --step b_step $(BSTEP_ROUTER_REPORT))
+
+gate-bstep-unrouted:
+	$(call gate,bstep_unrouted_nets,unrouted,CHECK_STEP=b_step CHECK_LAYOUT=$(BSTEP_UNROUTED_LAYOUT) $(PNR_CMD) checks/unrouted.tcl)
 
 # Every SRAM of the B-step layout keeps its A-step origin and orientation
 BSTEP_START ?= $(BSTEP_DIR)/astep.def
