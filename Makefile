@@ -530,6 +530,12 @@ test-scan-enable:
 test-spares:
 	@PNR_CMD="$(PNR_CMD)" tests/spares/run.sh
 
+# Each gate on a routed step must fail on a bad input; it needs the A-step's
+# route.odb
+.PHONY: test-routed-gates
+test-routed-gates:
+	@PNR_CMD="$(PNR_CMD)" tests/routed/run.sh
+
 # The abstract built by make views keeps release 1.0's outline, pins and pin order
 check-footprint:
 	@echo "footprint: $(OWN_STEP) views build/views/$(OWN_STEP)"

@@ -1,6 +1,7 @@
 """Worst slack and router violations of a routed step, read from the flow's reports."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -93,12 +94,12 @@ def last_routed_report():
     report = args.before
     for path in args.rounds:
         lines = lines_of(path)
-        round_name = re.sub(r"\D", "", path.rsplit("/", 1)[-1])
+        round_name = re.sub(r"\D", "", os.path.basename(path))
         if "bstep round %s: nothing to mend" % round_name in lines:
             continue
         if not any(re.match(r"bstep round %s: [0-9]+ added, " % round_name, line) for line in lines):
             cannot("round %s neither routed nor had nothing to mend in %s" % (round_name, path))
-        report = re.sub(r"\.log$", "_drc.rpt", path)
+        report = os.path.splitext(path)[0] + "_drc.rpt"
     if report is None:
         cannot("no ECO round routed and no report of the layout before them")
     return report
@@ -131,7 +132,8 @@ def router():
     count = sum(kinds.values())
     verdict = "FAIL" if count else "PASS"
     detail = " (%s)" % ", ".join("%s %d" % item for item in sorted(kinds.items())) if count else ""
-    print("%s: %s %s %d violations%s in %s" % (name, verdict, args.step, count, detail, path))
+    noun = "violation" if count == 1 else "violations"
+    print("%s: %s %s %d %s%s in %s" % (name, verdict, args.step, count, noun, detail, path))
     return 1 if count else 0
 
 
