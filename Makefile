@@ -51,7 +51,7 @@ define gate
 	@$(3) > $(GATES_DIR)/$(1).log 2>&1; status=$$?; \
 	  grep '^$(2): ' $(GATES_DIR)/$(1).log || { echo "$(2): FAIL no verdict, see $(GATES_DIR)/$(1).log"; status=2; }; \
 	  if [ $$status -eq 0 ] && ! grep -q '^$(2): PASS' $(GATES_DIR)/$(1).log; then status=2; fi; \
-	  if [ $$status -eq 1 ] && grep -q '^$(2): FAIL' $(GATES_DIR)/$(1).log && grep -q '^$(1) ' $(PENDING); then \
+	  if [ $$status -eq 1 ] && grep -q '^$(2): FAIL' $(GATES_DIR)/$(1).log && grep -qs '^$(1) ' $(PENDING); then \
 	    echo "$(2): passed as a listed miss ($(1) in $(PENDING))"; status=0; fi; \
 	  exit $$status
 endef
