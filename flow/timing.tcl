@@ -29,6 +29,13 @@ report_checks -path_delay max
 report_checks -path_delay min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+source flow/reset_edge.tcl
+if {$mode eq "func"} {
+  report_reset_edge "$mode $corner"
+  report_checks -from [get_pins u_reset_sync.sync_second*/CLK] -to [get_ports {s_axis_tready m_axis_tvalid}] \
+    -path_delay max -digits 3
+}
+
 proc arrival {pin} {
   set time [get_property $pin arrival_max_rise]
   if {$time eq "" || ![string is double $time] || abs($time) > 1e6} {

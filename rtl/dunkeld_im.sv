@@ -46,6 +46,15 @@ module dunkeld_im #(
     .reset_n   (reset_n)
   );
 
+  // The handshake outputs are also gated with the synchronized reset, so that
+  // its edge reaches them on a timed path in the cycle in which it acts. The
+  // clears of their registers come later in that cycle and change nothing.
+  logic ingress_ready;
+  logic egress_valid;
+
+  assign s_axis_tready = ingress_ready & reset_n;
+  assign m_axis_tvalid = egress_valid & reset_n;
+
   dim_slot_timer #(.SLOT_CYCLES(SLOT_CYCLES)) u_slot_timer (
     .clk        (clk),
     .reset_n    (reset_n),
@@ -74,7 +83,7 @@ module dunkeld_im #(
     .s_axis_tuser          (s_axis_tuser),
     .s_axis_tlast          (s_axis_tlast),
     .s_axis_tvalid         (s_axis_tvalid),
-    .s_axis_tready         (s_axis_tready),
+    .s_axis_tready         (ingress_ready),
     .chirp_queue_full      (chirp_queue_full),
     .descriptor_queue_full (descriptor_queue_full),
     .read_ptr              (read_ptr),
@@ -411,7 +420,7 @@ module dunkeld_im #(
     .m_axis_tdata     (m_axis_tdata),
     .m_axis_tuser     (m_axis_tuser),
     .m_axis_tlast     (m_axis_tlast),
-    .m_axis_tvalid    (m_axis_tvalid),
+    .m_axis_tvalid    (egress_valid),
     .m_axis_tready    (m_axis_tready)
   );
 
