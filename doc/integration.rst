@@ -409,7 +409,9 @@ The east edge is the tight one, since the range FFT sits across the die.
 ``m_axis_tdata`` leaves the egress register with no logic after it.
 ``m_axis_tready`` stops that register in the cycle it arrives. It is the
 worst path of 277 endpoints and keeps +0.32 ns of its 2.8 ns.
-``s_axis_tready`` is driven straight from a register.
+``s_axis_tready`` and ``m_axis_tvalid`` are driven from registers through an
+AND gate with the synchronized reset, so that the reset edge reaches them on
+a timed path (see Reset).
 
 Every input, ``clk`` included, is timed as driven by ``sg13g2_buf_4``. The
 outputs are loaded with 10 fF, and the east outputs with 20 fF. Every port
@@ -420,13 +422,22 @@ Reset
 
 ``rst_n`` is active low and may be asynchronous at the pin. In the
 functional mode a two-flop synchronizer samples it, so reset is asserted and
-released on clock edges and no output changes between them. It acts two
-cycles after ``rst_n`` falls and releases two cycles after it rises.
+released on clock edges and no output changes between them. The interface
+gives the edges at which it acts and releases (Dunkeld-IM interface, Reset).
 ``rst_n`` must stay low for at least 16 cycles with ``clk`` running, which is
-the specification's minimum (Dunkeld-IM interface, Reset). While reset acts,
-``s_axis_tready`` and ``m_axis_tvalid`` are low, so no transfer is accepted
-at either port. After release the ingress drops data beats until a chirp
-start or a configuration beat.
+the specification's minimum. While reset acts, ``s_axis_tready`` and
+``m_axis_tvalid`` are low, so no transfer is accepted at either port. After
+release no chirp is open, so the ingress drops data beats until a chirp
+start. Configuration beats are taken as usual.
+
+The synchronizer's last stage gates both handshake ports, so they fall in the
+cycle in which reset acts, within their output budgets. Their registers'
+clears arrive later in that cycle and change nothing at the ports. The timer
+leaves a clear's path to the register output untimed, so a port driven by a
+cleared register alone would fall at an untimed moment. On release 1.2 that
+was about 5 ns after the clock edge, past the east edge's 2.8 ns. The flow's
+timing reports and the B-step's report give the reset edge at both ports for
+setup and hold at each corner, and fail where no timed path reaches a port.
 
 The path from the pin to the synchronizer's first stage is bounded at one
 period with clock latency ignored, and it has no hold check, because the
@@ -627,12 +638,15 @@ the latency does not depend on the data.
      - 14 cycles for all 5,760 snapshots
      - r20, own check (workload run on the frozen RTL)
    * - ingress transfer to egress transfer, at full rate with ``m_axis_tready`` high
-     - 7,200 cycles (896 slots and 32 cycles) for every snapshot
+     - 7,200 cycles for every snapshot of the workload
      - r20, whole sign-off (bench check on the RTL)
 
 The workload run asserts the same latency on every position, and it passed
-on r20's final netlist in sign-off's gate-level simulation too. At full rate
-a snapshot therefore leaves 57.6 us after it was accepted. Backpressure from
+on r20's final netlist in sign-off's gate-level simulation too. A beat taken
+in cycle ``k`` of its slot leaves 7,204 − ``k`` cycles after it was accepted
+at 7 lanes (Dunkeld-IM interface, Egress beats). The workload's beats are
+taken in cycle 4, and a snapshot leaves about 57.6 us after it was accepted.
+Backpressure from
 ``m_axis_tready`` comes on top of these figures, as the interface document
 describes (Dunkeld-IM interface, Egress beats). A chirp delivered below full
 rate is released from its TLAST instead, by the rule in the specification

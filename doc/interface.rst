@@ -4,7 +4,9 @@ Dunkeld-IM interface
 
 Dunkeld-IM has one AXI4-Stream input on the west edge, one AXI4-Stream output on
 the east edge, and clock, reset and scan on the south edge. Everything is
-synchronous to the rising edge of ``clk``.
+synchronous to the rising edge of ``clk``. Every output is driven from a
+register, and ``s_axis_tready`` and ``m_axis_tvalid`` also pass an AND gate
+with the synchronized reset, so that both fall in the cycle in which reset acts.
 
 Ports
 =====
@@ -41,7 +43,7 @@ Ports
      - ``s_axis_tready``
      - out
      - 1
-     - driven straight from a register
+     - from a register, gated with the synchronized reset
    * - east
      - ``m_axis_tdata``
      - out
@@ -61,7 +63,7 @@ Ports
      - ``m_axis_tvalid``
      - out
      - 1
-     -
+     - from a register, gated with the synchronized reset
    * - east
      - ``m_axis_tready``
      - in
@@ -81,7 +83,7 @@ Ports
      - ``scan_mode``
      - in
      - 1
-     - static in test; 0 in function
+     - static in test and 0 in function; it falls only while ``rst_n`` is low, and ``rst_n`` then stays low for at least 16 cycles
    * - south
      - ``scan_en``
      - in
@@ -127,11 +129,20 @@ chirp's first beat and its TLAST only on the chirp's last, so a TUSER bit 0
 inside an open chirp does not reappear at the egress. Dropped beats and configuration beats leave nothing.
 
 The ingress accepts at most one data beat a slot (8 cycles at 7 lanes), so the
-full rate is one snapshot every 8 cycles. ``s_axis_tready`` falls when the
-input register is full, when a chirp start waits for a free entry of the chirp
-queue or of the descriptor queue, when the delay line holds 1,024 positions
-that have not been read, and during reset. Full rate therefore needs chirps
-of at least 64 positions.
+full rate is one snapshot every 8 cycles. Configuration beats and dropped beats
+take no slot. Each is taken in two cycles, and a configuration beat also waits
+to the end of a slot whose live snapshot starts a chirp. So a packet of up to
+SLOT_CYCLES / 2 − 1 beats, rounded down (three at 7 lanes), between two chirps
+keeps full rate.
+
+``s_axis_tready`` is low while the input register is full, while reset acts
+and in the cycle after it releases. A data beat stays in the register until
+the last cycle of its slot, and longer while it is a chirp start that waits
+for a free entry of the chirp queue (freed when the chirp's last position is
+read) or of the descriptor queue, or while the delay line holds 1,024
+positions that have not been read. With the egress stopped the block takes
+1,029 beats: 1,024 in the delay line, four in the egress queue and one in the
+input register. Full rate needs chirps of at least 64 positions.
 
 Configuration
 =============
@@ -212,21 +223,31 @@ The snapshot at position ``p`` is released for its read when position
 ingress runs at full rate. After a chirp's last snapshot, each of its positions ``p`` is released
 when 896 slots have passed since TLAST's beat, less the distance from ``p``
 to the chirp's end, so a chirp that arrives slowly is held until its
-descriptors exist. The read side decides once a slot, so the time from a
-release to the egress transfer depends on the cycle of the slot in which the
-release falls. At full rate with ``m_axis_tready`` high it is 32 cycles, and
-every snapshot leaves 7,200 cycles (900 slots) after it was accepted.
+descriptors exist. The read side decides once a slot. A data beat goes on to
+the core in the last cycle of the slot in which it was taken, or of the next
+slot if it was taken in that last cycle. At full rate with ``m_axis_tready``
+high, a beat taken in cycle ``k`` of its slot (``k`` up to SLOT_CYCLES − 2)
+leaves 900 × SLOT_CYCLES + 4 − ``k`` cycles after it was taken, which is
+7,204 − ``k`` at 7 lanes, and one taken in the slot's last cycle leaves a slot
+later. A source that holds ``s_axis_tvalid`` high has its beats taken in
+cycle 0 and sees 7,204 cycles. Counted from the release of position ``p``,
+the time is 4 × SLOT_CYCLES + 4 − ``k``, with ``k`` the cycle in which
+position ``p + 896`` was taken.
 
 Reset
 =====
 
-``rst_n`` must stay low for at least 16 cycles with ``clk`` running. It acts two
-cycles after it falls and releases two cycles after it rises. While it acts,
-``s_axis_tready`` and ``m_axis_tvalid`` are low, and no output changes between
-clock edges. After release the configuration returns to its reset values, the
-floors are at full scale, the queues, pointers and accumulators are empty, and
-the ingress drops data beats until a chirp start or a configuration beat.
-SRAM contents are not cleared and are never read before they are written.
+``rst_n`` must stay low for at least 16 cycles with ``clk`` running. Reset acts
+at the second rising edge of ``clk`` after ``rst_n`` falls and releases at the
+second after it rises, or one edge later if ``rst_n`` changes within the
+synchronizer's sampling window. Cycle 0 of the first slot is the cycle after
+the release edge, and ``s_axis_tready`` rises one cycle after the release. The
+time between two resets is free. While reset acts, ``s_axis_tready`` and
+``m_axis_tvalid`` are low, and no output changes between clock edges. After release the configuration returns to its
+reset values, the floors are at full scale, and the queues, pointers and
+accumulators are empty. No chirp is open, so the ingress drops data beats until
+a chirp start. Configuration beats are taken as usual. SRAM contents are not
+cleared and are never read before they are written.
 
 In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` clears the
 registers directly; the SRAM enables are held off.
@@ -257,7 +278,7 @@ Shared resources
      - both are written, in that order; the second finds the drain copy taken
    * - descriptor SRAM port
      - write of a closing and read by the read side
-     - writes first; the read side waits
+     - writes first; the read side's prefetch waits a cycle or two, and no read slot is lost
    * - vector queue slot
      - solver write and read-side load of the same slot
      - cannot happen: the read side loads a slot only after its vector is marked ready

@@ -173,6 +173,24 @@ A drain copy is occupied from its move until its last word is written. A drain
 can only start when a half of the covariance SRAM is free; the solver frees a
 half when it has read it for the last time.
 
+A closing's mode depends on when the copy and a half are free, so for
+closings that come close together the timing below decides it. A closing's
+descriptor is written in the second slot after its position goes to the
+core, in cycle 0 for a gap or cut closing and in cycle 1 for a TLAST closing.
+The closing takes the copy if the copy was free in the last cycle of the
+slot before, unless a gap or cut closing of the same slot took it. With a half
+free, the drain of a gap or cut closing starts in cycle 3 of the slot in
+which its descriptor is written, and that of a TLAST closing one slot later.
+Without one, either drain starts in the cycle after the solver frees a half.
+The copy is free again 49 cycles after its drain starts, so a closing finds
+it taken until ceil(53 / SLOT_CYCLES) slots after a gap or cut closing that
+took it (seven at 7 lanes), and one slot longer after a TLAST closing.
+
+The solver reads word 0 of a covariance two cycles after the later of the
+drain's last write and its own previous vector write. It frees the half 291
+cycles after that first read and writes the vector 355 cycles after it. Each
+drain write that delays one of its reads moves both one cycle later.
+
 Solver
 ------
 
@@ -636,9 +654,11 @@ From the delay SRAM's read edge to the egress register the budget is 24
 cycles, because the sequencer schedules the range FFT from it. The pipeline
 is fixed, since the lanes never stall. The delay SRAM is read in the slot
 after the read decision, the lanes take the snapshot in the slot after that,
-and ``z`` leaves the lanes 11 cycles into that slot at 7 lanes. At full rate
-the testbench's workload sees every snapshot leave 7,200 cycles (896 slots and
-32 cycles) after it was accepted. At most two snapshots are on the path
+and ``z`` leaves the lanes 11 cycles into that slot at 7 lanes. The time
+from ingress to egress at full rate depends on the cycle of the slot in which
+a beat was taken, as the interface gives it (Dunkeld-IM interface, Egress
+beats). The testbench's workload takes its beats in cycle 4 of their slots
+and sees 7,200 cycles for every snapshot. At most two snapshots are on the path
 from the read to the egress register at once. A credit is held longer, from
 the cycle after the read decision to the egress transfer. That is 5 cycles
 to the read, 14 to the egress register and 1 to the transfer, 20 cycles in
