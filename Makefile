@@ -186,7 +186,7 @@ TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/
 timing_scale_slow := 1.12
 timing_scale_fast := 0.88
 timing: $(TIMING_REPORTS)
-	@$(MAKE) --no-print-directory gate-slack
+	@$(MAKE) -k --no-print-directory gate-slack gate-reset-edge
 
 $(BUILD)/timing/extract.sum: $(FINAL_DIR)/$(TOP).gds FORCE
 	$(call content_sum,$(FINAL_DIR)/$(TOP).def flow/views_extract.tcl tools/tools.mk,$(OPENROAD))
@@ -216,6 +216,13 @@ SLACK_REPORTS ?= $(TIMING_REPORTS)
 .PHONY: gate-slack
 gate-slack:
 	$(call gate,routed_slack,routed-slack,python3 checks/routed.py slack --step a_step $(SLACK_REPORTS))
+
+# The reset edge reaches both handshake ports on a timed path that meets
+# their budgets, at both corners (key reset_edge)
+RESET_EDGE_REPORTS ?= $(filter $(BUILD)/timing/func_%,$(TIMING_REPORTS))
+.PHONY: gate-reset-edge
+gate-reset-edge:
+	$(call gate,reset_edge,reset-edge,python3 checks/routed.py reset --step a_step $(RESET_EDGE_REPORTS))
 
 # Floorplan and scan targets on the placed design
 check: $(BUILD)/place.odb
@@ -569,7 +576,7 @@ BSTEP_TIMING := $(foreach layout,astep eco,$(foreach mode,func shift,$(BSTEP_DIR
 
 .PHONY: bstep check-sram-origin
 bstep: $(BSTEP_DIR)/final/$(TOP).gds $(BSTEP_DIR)/eco_report.txt
-	@$(MAKE) -k --no-print-directory gate-bstep-slack gate-bstep-router gate-bstep-unrouted
+	@$(MAKE) -k --no-print-directory gate-bstep-slack gate-bstep-router gate-bstep-unrouted gate-bstep-reset-edge
 .SECONDARY: $(foreach round,1 2 3,$(BSTEP_DIR)/eco$(round).odb $(BSTEP_DIR)/eco$(round)_slow.spef)
 
 # DEF and parasitics at sign-off's corners of the A-step layout and of each
@@ -642,7 +649,11 @@ $(BSTEP_DIR)/final/$(TOP).gds: $(BSTEP_DIR)/final.sum
 BSTEP_SLACK_LOGS ?= $(foreach mode,func shift,$(BSTEP_DIR)/timing_eco_$(mode).log)
 BSTEP_ROUTER_REPORT ?= --rounds $(foreach round,1 2 3,$(BSTEP_DIR)/eco$(round).log) --before $(dir $(ASTEP_ODB))route_drc.rpt
 BSTEP_UNROUTED_LAYOUT ?= $(BSTEP_DIR)/eco3.odb
-.PHONY: gate-bstep-slack gate-bstep-router gate-bstep-unrouted
+.PHONY: gate-bstep-slack gate-bstep-router gate-bstep-unrouted gate-bstep-reset-edge
+BSTEP_RESET_EDGE_LOGS ?= $(BSTEP_DIR)/timing_eco_func.log
+gate-bstep-reset-edge:
+	$(call gate,bstep_reset_edge,reset-edge,python3 checks/routed.py reset --step b_step $(BSTEP_RESET_EDGE_LOGS))
+
 gate-bstep-slack:
 	$(call gate,bstep_routed_slack,routed-slack,python3 checks/routed.py slack --step b_step $(BSTEP_SLACK_LOGS))
 

@@ -6,13 +6,13 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("gate", choices=["slack", "router"])
+parser.add_argument("gate", choices=["slack", "router", "reset"])
 parser.add_argument("--step", required=True, choices=["a_step", "b_step"])
 parser.add_argument("--rounds", nargs="+", default=[], help="logs of the ECO rounds, for the report of the last that routed")
 parser.add_argument("--before", help="router report of the layout that the first round read")
 parser.add_argument("reports", nargs="*")
 args = parser.parse_intermixed_args()
-name = "routed-slack" if args.gate == "slack" else "router-drc"
+name = {"slack": "routed-slack", "router": "router-drc", "reset": "reset-edge"}[args.gate]
 number = r"([+-]?[0-9]+\.[0-9]+)"
 
 
@@ -137,4 +137,39 @@ def router():
     return 1 if count else 0
 
 
-sys.exit(slack() if args.gate == "slack" else router())
+# The reset edge at both handshake ports, from the synchronizer's last stage:
+# a line for each port and path type at the slow and fast corners of the
+# functional mode, each timed and met
+def reset_edge():
+    if not args.reports:
+        cannot("no timing report given")
+    found = {}
+    for path in args.reports:
+        for line in lines_of(path):
+            if not line.startswith("reset edge: "):
+                continue
+            match = re.fullmatch(r"reset edge: (.*\bfunc (slow|fast)) (s_axis_tready|m_axis_tvalid) (max|min) "
+                                 r"(slack %s ns, arrival %s ns|FAIL .*)" % (number, number), line)
+            if not match:
+                cannot("unparsed line in %s: %s" % (path, line))
+            key = match.group(2, 3, 4)
+            if key in found:
+                cannot("%s given twice" % " ".join(key))
+            found[key] = "untimed" if match.group(5).startswith("FAIL") else match.group(6)
+    expected = [(corner, port, delay) for corner in ("slow", "fast")
+                for port in ("s_axis_tready", "m_axis_tvalid") for delay in ("max", "min")]
+    missing = [" ".join(key) for key in expected if key not in found]
+    if missing:
+        cannot("no reset edge line for %s" % ", ".join(missing))
+    misses = [" ".join(key) + " " + found[key] for key in expected
+              if found[key] == "untimed" or negative(found[key])]
+    timed = [key for key in expected if found[key] != "untimed"]
+    worst = min(timed, key=lambda key: float(found[key])) if timed else None
+    verdict = "FAIL" if misses else "PASS"
+    detail = ", worst %s ns (%s)" % (found[worst], " ".join(worst)) if worst else ""
+    print("%s: %s %s %d of %d paths untimed or negative%s%s" % (name, verdict, args.step, len(misses), len(expected),
+                                                              detail, ": " + ", ".join(misses) if misses else ""))
+    return 1 if misses else 0
+
+
+sys.exit({"slack": slack, "router": router, "reset": reset_edge}[args.gate]())

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Each gate on a routed step must fail on a bad input: timing with a negative
-# slack, a router report with one violation, and a copy of the routed A-step
+# slack, reset edges untimed or late, a router report with one violation, and a copy of the routed A-step
 # database with one net's wire removed and another's cut to a stub. A listed
 # miss passes with a note, and a report that cannot be read fails even then.
 # Needs the A-step's route.odb (ROUTED_LAYOUT); run by make test-routed-gates.
@@ -45,6 +45,18 @@ expect_fail router '^router-drc: FAIL a_step 1 violation \(Short 1\)' \
   gate-router ROUTER_REPORT=$cases/eco1_drc.rpt
 expect_fail router-rounds "^router-drc: FAIL b_step 1 violation \\(Short 1\\) in $cases/eco1_drc\\.rpt" \
   gate-bstep-router BSTEP_ROUTER_REPORT="--rounds $cases/eco1.txt $cases/eco2.txt $cases/eco3.txt --before $out/none.rpt"
+
+# Reset edge: untimed at every port as on release 1.2, and one negative slack
+# in a B-step log that also lacks a line
+expect_fail reset-untimed '^reset-edge: FAIL a_step 8 of 8 paths untimed or negative' \
+  gate-reset-edge RESET_EDGE_REPORTS=$cases/timing_reset_untimed.txt
+head -3 $cases/timing_eco_reset.txt > "$out/reset_negative.txt"
+tail -4 $cases/timing_eco_reset.txt >> "$out/reset_negative.txt"
+grep 'fast m_axis_tvalid max' $cases/timing_eco_reset.txt | sed 's/fast m_axis_tvalid max/fast m_axis_tvalid min/' >> "$out/reset_negative.txt"
+expect_fail reset-negative '^reset-edge: FAIL b_step 1 of 8 paths untimed or negative, worst -0\.021 ns \(slow m_axis_tvalid max\)' \
+  gate-bstep-reset-edge BSTEP_RESET_EDGE_LOGS="$out/reset_negative.txt"
+expect_fail reset-missing '^reset-edge: FAIL b_step no reset edge line for fast m_axis_tvalid min' \
+  gate-bstep-reset-edge BSTEP_RESET_EDGE_LOGS=$cases/timing_eco_reset.txt
 
 # A listed miss passes with its note; a report without its hold line fails
 # though the key is listed
