@@ -82,38 +82,6 @@ check_placement
 detailed_route -output_drc $::env(FLOW_DIR)/route_drc.rpt -verbose 1
 check_antennas
 
-# Cells whose pin the router reaches with Metal1 patches that sign-off's
-# routing check reads as a spacing fault, though the router's own check
-# passes them, move one site east, and their nets are routed again. On r27
-# that was the Q pin of a read sequencer register, patched 25 nm apart at
-# (615.1, 1068.9) um; routing its net again gave the same patches.
-set moved_cells {u_read_sequencer.proj_vector[200]$_DFF_P_}
-set block [ord::get_db_block]
-set site [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
-remove_fillers
-global_route -start_incremental
-foreach name $moved_cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "route: no cell $name to move"
-  }
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $site}] $y
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-check_placement
-filler_placement $fillers
-global_connect
-check_placement
-global_route -end_incremental
-detailed_route -output_drc $::env(FLOW_DIR)/route_drc.rpt -verbose 1
-check_antennas
-
 save_stage route
 
 # Timing at the sign-off corners' RC. The database is written first, because
