@@ -8,13 +8,13 @@ set_propagated_clock [all_clocks]
 source flow/routing.tcl
 
 # Lower layers keep more room for pin access than the upper ones, which
-# shortens detailed routing. Shares above these left the band under the north
-# gap's west corner short of tracks. With the grid's stacks out of the mouths
-# (r19), what overflowed was Metal2 by one track in the row of gcells under
-# the descriptor and covariance SRAMs at the gap's edges, where few cells
-# need pin access, so Metal2 keeps 0.4 instead of 0.45. The placer keeps the
-# flat share throughout.
-set_global_routing_layer_adjustment Metal2 0.4
+# shortens detailed routing. Where a middle gap meets the band, the SRAM's
+# obstruction covers part of the corner gcell, and the wires that leave the
+# gap there overflowed Metal2 by one track, under the descriptor SRAM on r19
+# and again on r28 after the repair's routes. The mouths' corners are kept
+# free of cells, so Metal2 keeps 0.35 for pin access and gives the rest to
+# those wires. The placer keeps the flat share throughout.
+set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
