@@ -388,6 +388,18 @@ def case_edges():
                 == [(0, 511, "cut", "own"), (512, 1023, "cut", "own"),
                     (1024, 1025, "tlast", "reuse")],
                 "a 1,026-position chirp of interference")
+
+    # Back-to-back chirps of 513 that vote at every position: the cut and
+    # TLAST close a one-position tail, and the next chirp's first segment,
+    # with a vector of its own, follows it directly
+    case.config(thr_env=0x01, thr_slope=0xFF, k=8, d_pre=0, d_post=0, tau=15, bypass=0)
+    for _ in range(4):
+        frame = case.noise_frame(513)
+        interference(frame, 0, 513, rng.uniform(12000, 20000))
+        segments = case.chirp(frame)
+        case.expect([(s.first, s.last, s.kind, s.mode) for s in segments]
+                    == [(0, 511, "cut", "own"), (512, 512, "tlast", "reuse")],
+                    "a chirp of 513 cut at 512 with a one-position tail")
     return case
 
 

@@ -8,7 +8,7 @@ module dim_datapath_tb #(
 
   import dim_pkg::*;
 
-  localparam int MAX_POSITIONS = 16384;
+  localparam int MAX_POSITIONS = 32768;
   localparam int MAX_CHIRPS = 4096;
   localparam int MAX_DESCRIPTORS = 256;
 
@@ -408,31 +408,56 @@ module dim_datapath_tb #(
   assign desc_last = POS_BITS'(desc_abs_last[desc_head]);
   assign desc_slot = SLOT_ID_BITS'(desc_slot_ref[desc_head]);
   assign desc_mode = desc_mode_ref[desc_head];
-  assign desc_next_valid = desc_head + 1 < desc_visible;
+  assign desc_next_valid = desc_head + 1 < desc_visible && next_hidden == 0;
   assign desc_next_slot = SLOT_ID_BITS'(desc_slot_ref[desc_head + 1]);
   assign desc_next_mode = desc_mode_ref[desc_head + 1];
 
   // A descriptor appears two slots after its last position was written, as
-  // the descriptor queue would write it; own vectors follow after their delay.
+  // the descriptor queue would write it. An own descriptor allocates its
+  // vector slot, clearing the slot's ready bit, a slot earlier, as the
+  // closing does before the queue can show it, and its vector follows after
+  // its delay.
+  // After a pop the next descriptor shows three or four cycles later, when
+  // the queue has refilled its next register from the SRAM. Writes keep eight
+  // cycles apart, as the solver's do and more, so two writes never hold one
+  // load back. An extra write to vector slot 63, which no descriptor uses,
+  // can follow each read at an offset that steps through 0 to 7 cycles, so
+  // that writes meet the loads of the read side.
   longint vector_due [$];
   int     vector_due_desc [$];
+  int     next_hidden = 0;
+  longint last_write = -100;
+  bit     extra_writes = 1'b0;
+  int     extra_offset = 0;
+  longint extra_next = -1;
+  int     meetings = 0;
+  int     desc_allocated = 0;
 
   always @(posedge clk) begin
     alloc_valid <= 1'b0;
     vec_write <= 1'b0;
-    if (reset_n & slot_last & desc_visible < desc_count) begin
-      if (desc_abs_last[desc_visible] + 2 < live_count) begin
-        if (desc_mode_ref[desc_visible] == MODE_OWN) begin
+    if (reset_n && vec_load_req && (vec_write || u_vector_queue.write_high)) begin
+      meetings++;
+    end
+    if (reset_n & slot_last & desc_allocated < desc_count) begin
+      if (desc_abs_last[desc_allocated] + 1 < live_count) begin
+        if (desc_mode_ref[desc_allocated] == MODE_OWN) begin
           alloc_valid <= 1'b1;
-          alloc_slot <= SLOT_ID_BITS'(desc_slot_ref[desc_visible]);
-          vector_due.push_back(cycle + desc_vector_delay[desc_visible]);
-          vector_due_desc.push_back(desc_visible);
+          alloc_slot <= SLOT_ID_BITS'(desc_slot_ref[desc_allocated]);
+          vector_due.push_back(cycle + desc_vector_delay[desc_allocated]);
+          vector_due_desc.push_back(desc_allocated);
         end
+        desc_allocated <= desc_allocated + 1;
+      end
+    end
+    if (reset_n & slot_last & desc_visible < desc_allocated) begin
+      if (desc_abs_last[desc_visible] + 2 < live_count) begin
         desc_visible <= desc_visible + 1;
       end
     end
-    if (reset_n & vector_due.size() > 0) begin
-      if (cycle >= vector_due[0] && !vec_write) begin
+    if (reset_n & vector_due.size() > 0 && cycle - last_write >= 8) begin
+      if (cycle >= vector_due[0]) begin
+        last_write = cycle;
         vec_write <= 1'b1;
         vec_write_slot <= SLOT_ID_BITS'(desc_slot_ref[vector_due_desc[0]]);
         vec_write_data <= desc_vector[vector_due_desc[0]];
@@ -444,11 +469,26 @@ module dim_datapath_tb #(
         void'(vector_due_desc.pop_front());
       end
     end
+    if (reset_n && extra_writes && credit_take) begin
+      extra_next = cycle + extra_offset;
+      extra_offset = (extra_offset + 1) % 8;
+    end
+    if (reset_n && extra_next >= 0 && cycle >= extra_next && cycle - last_write >= 8) begin
+      last_write = cycle;
+      extra_next = -1;
+      vec_write <= 1'b1;
+      vec_write_slot <= 6'd63;
+      vec_write_data <= random_snapshot();
+    end
+    if (next_hidden > 0) begin
+      next_hidden <= next_hidden - 1;
+    end
     if (reset_n & desc_pop) begin
       if (!desc_valid) begin
         fail("descriptor pop with no descriptor");
       end
       desc_head <= desc_head + 1;
+      next_hidden <= 3 + $urandom_range(1);
     end
   end
 
@@ -1029,6 +1069,127 @@ module dim_datapath_tb #(
     $display("ingress: dropped beats, configuration and bypass checked");
   endtask
 
+  // Short segments: every read must be taken in its release slot while
+  // the segments around it change vectors. Own vectors are written long
+  // before their reads, and extra writes drift across the loads.
+  int next_vector_slot = 1;
+  int own_ends [$] = '{-2000, -2000};
+  int slot_user_end [64];
+
+  task automatic own_or_unrepaired(input int first, input int last);
+    // An own closing needs the drain copy, which the one before holds for
+    // about 60 cycles, and a free half of the covariance SRAM, which the
+    // solver frees about 360 cycles after it took the one before. A vector
+    // slot is allocated again only after its last segment has been read.
+    if (last - own_ends[$] >= (60 + SLOT_CYCLES - 1) / SLOT_CYCLES + 1
+        && last - own_ends[$ - 1] >= (720 + SLOT_CYCLES - 1) / SLOT_CYCLES + 1
+        && (slot_user_end[next_vector_slot] == 0 || last - slot_user_end[next_vector_slot] > DELAY_SLOTS + 8)) begin
+      add_descriptor(first, last, next_vector_slot, MODE_OWN, 40 * SLOT_CYCLES + $urandom_range(200),
+                     $urandom_range(15) == 0);
+      slot_user_end[next_vector_slot] = last;
+      next_vector_slot = next_vector_slot % 62 + 1;
+      own_ends.push_back(last);
+    end else begin
+      add_descriptor(first, last, desc_count > 0 ? desc_slot_ref[desc_count - 1] : 0, MODE_UNREPAIRED, 0, 1'b0);
+    end
+  endtask
+
+  task automatic reuse(input int first, input int last);
+    slot_user_end[desc_slot_ref[desc_count - 1]] = last;
+    add_descriptor(first, last, desc_slot_ref[desc_count - 1],
+                   desc_mode_ref[desc_count - 1] == MODE_UNREPAIRED ? MODE_UNREPAIRED : MODE_REUSE, 0, 1'b0);
+  endtask
+
+  task automatic queue_chirp(input int length);
+    for (int i = 0; i < length; i++) begin
+      queue_beat(random_snapshot(), {1'b0, i == 0}, i == length - 1, 0);
+    end
+  endtask
+
+  task automatic test_tails();
+    int p;
+    int length;
+    int first;
+    int shape;
+    extra_writes = 1'b1;
+    p = 0;
+    queue_chirp(40);
+    p += 40;
+
+    // Chirps of 513 voting throughout: a cut at 512 and a one-position tail
+    // at TLAST that reuses the cut's vector
+    for (int n = 0; n < 4; n++) begin
+      own_or_unrepaired(p, p + 511);
+      reuse(p + 512, p + 512);
+      queue_chirp(513);
+      p += 513;
+    end
+
+    // Chirps of 514 whose last position lies outside every segment
+    for (int n = 0; n < 3; n++) begin
+      own_or_unrepaired(p, p + 511);
+      reuse(p + 512, p + 512);
+      queue_chirp(514);
+      p += 514;
+    end
+
+    // Single-beat chirps after a tail, then a segment of its own
+    for (int round = 0; round < 3; round++) begin
+      own_or_unrepaired(p, p + 511);
+      reuse(p + 512, p + 512);
+      queue_chirp(513);
+      p += 513;
+      for (int n = 0; n < 3 + round; n++) begin
+        own_or_unrepaired(p, p);
+        queue_chirp(1);
+        p += 1;
+      end
+      own_or_unrepaired(p, p + 99);
+      queue_chirp(100);
+      p += 100;
+    end
+
+    // Random chirps of short and long segments. A short chirp is followed by
+    // a long one, so sixteen chirps span more than the delay and the chirp
+    // queue never holds the ingress back.
+    for (int n = 0; n < 80; n++) begin
+      length = (length > 4 && $urandom_range(2) == 0) ? $urandom_range(1, 4) : $urandom_range(120, 300);
+      shape = $urandom_range(3);
+      if (n % 6 == 5) begin
+        length = 513 + $urandom_range(1);
+        shape = 4;
+      end
+      case (shape)
+        0: own_or_unrepaired(p, p + length - 1);
+        1: if (length > 1) begin
+          first = $urandom_range(length - 1);
+          own_or_unrepaired(p + first, p + length - 1);
+        end
+        2: if (length > 2) begin
+          own_or_unrepaired(p, p + length / 2 - 1);
+        end
+        4: begin
+          own_or_unrepaired(p, p + 511);
+          reuse(p + 512, p + 512);
+        end
+        default: ;
+      endcase
+      queue_chirp(length);
+      p += length;
+    end
+    queue_chirp(300);
+    p += 300;
+
+    wait_sent();
+    wait_drained(6000);
+    check_full_rate(0, p - 1);
+    if (meetings < 5) begin
+      fail($sformatf("only %0d load requests met a vector write", meetings));
+    end
+    $display("tails: %0d positions, %0d segments, %0d load requests met a write",
+             egress_count, desc_count, meetings);
+  endtask
+
   // ---------------------------------------------------------------------
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1052,6 +1213,7 @@ module dim_datapath_tb #(
       "holdoff":      test_holdoff();
       "ingress":      test_ingress();
       "latevector":   test_latevector();
+      "tails":        test_tails();
       default:        fail({"unknown test ", test_name});
     endcase
     if (errors == 0) begin

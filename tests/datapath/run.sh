@@ -5,7 +5,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 slot_cycles=${1:-8}
 [ $# -gt 0 ] && shift
-tests=${*:-"delay fullrate halfrate backpressure holdoff ingress latevector"}
+tests=${*:-"delay fullrate halfrate backpressure holdoff ingress latevector tails"}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 rtl=${RTL_DIR:-$root/rtl}
