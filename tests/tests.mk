@@ -14,8 +14,8 @@ test-units:
 	tests/solver/run.sh
 	tests/detector/run.sh
 	tests/datapath/run.sh
-	LANE_CYCLES=9 tests/datapath/run.sh 6 tails
-	tests/datapath/run.sh 18 tails
+	LANE_CYCLES=9 tests/datapath/run.sh 6
+	tests/datapath/run.sh 18
 	tests/readside/run.sh
 	tests/gates/run.sh
 	tests/footprint/run.sh

@@ -76,6 +76,7 @@ module dim_datapath_tb #(
   logic [PTR_BITS-1:0]     read_ptr;
   logic                    chirp_queue_full;
   logic                    descriptor_queue_full = 1'b0;
+  bit                      descriptors_held = 1'b0;
 
   dim_ingress u_ingress (
     .clk                   (clk),
@@ -98,6 +99,14 @@ module dim_datapath_tb #(
     .live_last             (live_last),
     .cfg_shadow            (cfg_shadow)
   );
+
+  // The full flag comes from a register in the block, so a clocked block
+  // drives it here. Driven straight from the test's process, its fall at a
+  // 6-cycle slot set live_valid in the simulator without the live-data clock
+  // gate loading live_data, so the held chirp start was lost.
+  always @(posedge clk) begin
+    descriptor_queue_full <= descriptors_held;
+  end
 
   logic                chirp_valid;
   logic [POS_BITS-1:0] chirp_first_pos;
@@ -1009,10 +1018,10 @@ module dim_datapath_tb #(
       end
       begin
         idle_cycles(10 * SLOT_CYCLES);
-        descriptor_queue_full <= 1'b1;
+        descriptors_held = 1'b1;
         low_since = slot;
         idle_cycles(100 * SLOT_CYCLES);
-        descriptor_queue_full <= 1'b0;
+        descriptors_held = 1'b0;
       end
     join
     wait_drained(3000);
