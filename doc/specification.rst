@@ -217,6 +217,28 @@ mode own covariance or reuse, the vector of its slot. The head descriptor tells
 whether ``p`` lies in a segment; descriptors come in position order and the
 read side drops each after its last position.
 
+The vector in use is held in the read sequencer's ``current_vector``, and the
+projection register takes it at the end of the slot after the read. Only an
+own segment loads a vector. A reuse segment follows its own or reuse segment
+in the same chirp and keeps the vector in use, and an unrepaired segment needs
+none. The load for the next own segment goes into the vector queue's load
+register as soon as its descriptor is seen, the head no longer needs that
+register, and its ready bit is set. A load takes 6 cycles from its start to
+the data, and 8 when a solver write holds the port, which happens at most once
+a load. The first read of an own segment can therefore take a vector whose
+load started three cycles or more before the decision, since it lands before
+the projection register loads at the end of the next slot in every slot of 6
+cycles or more. No load starts in the last cycle of a slot or in the cycle of
+a descriptor pop.
+
+For example, back-to-back chirps of 513 positions that vote throughout close
+``[0, 511]`` at the cut and ``[512, 512]`` at TLAST, a one-position reuse
+segment. The next chirp's first segment follows it directly, and its vector is
+loaded while the tail is read. After a pop the descriptor queue shows the next
+descriptor 3 or 4 cycles later, so at a 6-cycle slot the load starts at the
+latest in cycle 1 of the slot whose end makes the decision, four cycles ahead,
+and every position is read in its release slot at any lane count.
+
 The snapshot is read from the delay line and projected with vector ``v``:
 
 .. code-block:: text
@@ -473,7 +495,7 @@ command one cycle later).
      - 512
    * - ``u_read_sequencer.u_vector_gate``
      - ``current_vector``
-     - a swap at the slot's end, or a head vector load landing
+     - a read that takes its vector from the load register, or a load landing for a read that has taken it
      - 256
    * - ``u_read_sequencer.u_projection_gate``
      - ``proj_vector``

@@ -2,10 +2,10 @@
 // position of the delay line is read, puts it on the rd bus and one slot
 // later presents its vector and TUSER flags to the lanes. A position is read
 // when either release rule holds, an egress credit is free and, inside a
-// segment that needs one, its vector is at hand. Vectors come from the vector
-// queue: the head descriptor's vector sits in current_vector and the next
-// descriptor's is prefetched into the queue's load register, so adjacent
-// segments swap vectors at a slot boundary without a bubble.
+// segment that needs one, its vector is at hand. Only own segments load a
+// vector, through the vector queue's load register into current_vector, and
+// a reuse segment keeps the vector before it, so the next own segment's load
+// can run while a short tail is read.
 module dim_read_sequencer (
   input  logic                             clk,
   input  logic                             reset_n,
@@ -89,23 +89,38 @@ module dim_read_sequencer (
   logic segment_now;
   logic segment_end;
   logic head_uses_vector;
-  logic next_uses_vector;
+  logic head_own;
+  logic head_reuse;
+  logic next_own;
   logic apply_vector;
 
-  assign head_uses_vector = desc_valid & ((desc_mode == MODE_OWN) | (desc_mode == MODE_REUSE));
-  assign next_uses_vector = desc_next_valid & ((desc_next_mode == MODE_OWN) | (desc_next_mode == MODE_REUSE));
+  assign head_own = desc_valid & (desc_mode == MODE_OWN);
+  assign head_reuse = desc_valid & (desc_mode == MODE_REUSE);
+  assign head_uses_vector = head_own | head_reuse;
+  assign next_own = desc_next_valid & (desc_next_mode == MODE_OWN);
   assign segment_now = in_segment | (desc_valid & (position == desc_first));
   assign segment_end = segment_now & (position == desc_last);
   assign apply_vector = segment_now & head_uses_vector & ~chirp_bypass;
 
-  // Vector state
+  // Vector state. current_ready says that current_vector holds the head's own
+  // vector, or will once a load already taken for it lands. A reuse segment
+  // follows its own or reuse segment in the same chirp, whose reads have left
+  // that vector in current_vector.
   logic [255:0] current_vector;
   logic         current_ready;
   logic         next_ready;
-  logic         swap_pending;
+  logic         load_busy;
+  logic         load_for_next;
+  logic         load_discard;
+  logic         load_to_current;
+  logic         load_settled;
+  logic         load_for_head;
+  logic         load_ready;
   logic         head_vector_ready;
 
-  assign head_vector_ready = swap_pending ? next_ready : current_ready;
+  assign load_for_head = load_busy & ~load_for_next & ~load_discard & ~load_to_current;
+  assign load_ready = ~load_for_next & (next_ready | (load_for_head & (vec_load_done | load_settled)));
+  assign head_vector_ready = current_ready | head_reuse | load_ready;
 
   // Read decision
   logic read_go;
@@ -136,7 +151,6 @@ module dim_read_sequencer (
       rd_segment <= 1'b0;
       rd_first <= 1'b0;
       rd_last <= 1'b0;
-      swap_pending <= 1'b0;
       credit_take <= 1'b0;
       chirp_pop <= 1'b0;
       desc_pop <= 1'b0;
@@ -146,7 +160,6 @@ module dim_read_sequencer (
       desc_pop <= read_go & segment_end;
       if (slot_last) begin
         rd_valid <= read_go;
-        swap_pending <= read_go & segment_end;
       end
       if (read_go) begin
         read_ptr <= read_ptr + PTR_BITS'(1);
@@ -161,36 +174,41 @@ module dim_read_sequencer (
     end
   end
 
-  // Vector loads. A load is tagged with the descriptor it belongs to (head or
-  // next); a head pop while it is in flight moves the tag on, and a load for a
-  // descriptor that has been dropped meanwhile is discarded. No load starts in
-  // the last cycle of a slot or while a swap is pending, so the descriptor
-  // queue has settled after every pop before it is looked at.
-  logic load_busy;
-  logic load_for_next;
-  logic load_discard;
-  logic load_head_start;
-  logic load_next_start;
-  logic load_start;
-  logic head_pop;
-  logic done_head;
-  logic done_next;
-  logic swap_now;
+  // Vector loads. A load is tagged with the own descriptor it belongs to,
+  // head or next; a head pop moves the tag on, and a load for a head that
+  // has gone is discarded. No load starts in the last cycle of a slot or in
+  // the cycle of a descriptor pop, so the descriptor queue has settled after
+  // every pop before it is looked at.
+  logic       load_head_start;
+  logic       load_next_start;
+  logic       load_start;
+  logic       head_pop;
+  logic       take_vector;
+  logic       take_landed;
+  logic       land_current;
+  logic [1:0] load_age;
 
-  assign load_head_start = head_uses_vector & ~current_ready & vec_ready[desc_slot];
-  assign load_next_start = (~head_uses_vector | current_ready) & next_uses_vector & ~next_ready &
-                           vec_ready[desc_next_slot];
-  assign load_start = ~load_busy & ~slot_last & ~swap_pending & (load_head_start | load_next_start);
+  assign load_head_start = head_own & ~current_ready & ~next_ready & vec_ready[desc_slot];
+  assign load_next_start = (~head_own | current_ready) & next_own & ~next_ready & vec_ready[desc_next_slot];
+  assign load_start = ~load_busy & ~slot_last & ~desc_pop & (load_head_start | load_next_start);
   assign head_pop = read_go & segment_end;
-  assign done_head = vec_load_done & ~load_discard & ~load_for_next;
-  assign done_next = vec_load_done & ~load_discard & load_for_next;
-  assign swap_now = slot_last & swap_pending;
+  assign take_vector = read_go & apply_vector & ~current_ready & ~head_reuse;
+  assign take_landed = take_vector & (next_ready | vec_load_done);
+  assign land_current = vec_load_done & load_to_current;
+
+  // A read may take a vector whose load started three cycles or more before
+  // its decision. With a solver write holding the port for two cycles, the
+  // load lands within 8 cycles of its start, before the projection register
+  // loads at the end of the next slot, for every slot of 6 cycles or more.
+  assign load_settled = load_age == 2'd2;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       load_busy <= 1'b0;
       load_for_next <= 1'b0;
       load_discard <= 1'b0;
+      load_to_current <= 1'b0;
+      load_age <= '0;
       vec_load_req <= 1'b0;
       vec_load_slot <= '0;
     end else begin
@@ -199,12 +217,24 @@ module dim_read_sequencer (
         load_busy <= 1'b1;
         load_for_next <= ~load_head_start;
         load_discard <= 1'b0;
+        load_to_current <= 1'b0;
+        load_age <= '0;
         vec_load_slot <= load_head_start ? desc_slot : desc_next_slot;
-      end else if (vec_load_done) begin
-        load_busy <= 1'b0;
-      end else if (load_busy & head_pop) begin
-        load_for_next <= 1'b0;
-        load_discard <= ~load_for_next;
+      end else begin
+        if (vec_load_done) begin
+          load_busy <= 1'b0;
+          load_to_current <= 1'b0;
+        end else if (take_vector & load_busy) begin
+          load_to_current <= 1'b1;
+        end else if (load_busy & head_pop & ~load_for_next) begin
+          load_discard <= 1'b1;
+        end
+        if (head_pop) begin
+          load_for_next <= 1'b0;
+        end
+        if (load_age != 2'd2) begin
+          load_age <= load_age + 2'd1;
+        end
       end
     end
   end
@@ -213,13 +243,17 @@ module dim_read_sequencer (
     if (!reset_n) begin
       current_ready <= 1'b0;
       next_ready <= 1'b0;
-    end else if (swap_now) begin
-      current_ready <= next_ready | done_head;
-      next_ready <= 1'b0;
-    end else if (done_head & ~swap_pending) begin
-      current_ready <= 1'b1;
-    end else if (done_next | (done_head & swap_pending)) begin
-      next_ready <= 1'b1;
+    end else begin
+      if (head_pop) begin
+        current_ready <= 1'b0;
+      end else if (take_vector) begin
+        current_ready <= 1'b1;
+      end
+      if (take_landed | (head_pop & ~load_for_next)) begin
+        next_ready <= 1'b0;
+      end else if (vec_load_done & ~load_discard & ~load_to_current) begin
+        next_ready <= 1'b1;
+      end
     end
   end
 
@@ -227,7 +261,7 @@ module dim_read_sequencer (
 
   dim_clock_gate u_vector_gate (
     .clk       (clk),
-    .enable    (swap_now | (done_head & ~swap_pending)),
+    .enable    (take_landed | land_current),
     .scan_en   (scan_en),
     .gated_clk (vector_clk)
   );
