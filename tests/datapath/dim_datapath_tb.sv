@@ -1115,9 +1115,17 @@ module dim_datapath_tb #(
     end
   endtask
 
+  task automatic queue_bypass(input bit on);
+    logic [255:0] data;
+    data = random_snapshot();
+    data[CFG_BITS-1:0] = CFG_RESET | (CFG_BITS'(on) << CFG_BYPASS_BIT);
+    queue_beat(data, 2'b10, 1'b1, 0);
+  endtask
+
   task automatic test_tails();
     int p;
     int length;
+    int previous_length;
     int first;
     int shape;
     extra_writes = 1'b1;
@@ -1168,6 +1176,12 @@ module dim_datapath_tb #(
         length = 513 + $urandom_range(1);
         shape = 4;
       end
+      // Bypass now and then, so own vectors are loaded and never taken. A
+      // configuration beat waits while a chirp start is on the live bus, so
+      // none follows a single-beat chirp.
+      if ((n % 5 == 2 || n % 5 == 3) && previous_length > 1) begin
+        queue_bypass(n % 5 == 2);
+      end
       case (shape)
         0: own_or_unrepaired(p, p + length - 1);
         1: if (length > 1) begin
@@ -1185,6 +1199,28 @@ module dim_datapath_tb #(
       endcase
       queue_chirp(length);
       p += length;
+      previous_length = length;
+    end
+
+    // Chirps under bypass that end in a one-position own segment whose vector
+    // comes so late that the read side can pass it with the load still in
+    // flight. The own segment of the next chirp, outside bypass, must not get
+    // the abandoned vector.
+    queue_chirp(130);
+    p += 130;
+    for (int k = 0; k < 12; k++) begin
+      queue_bypass(1'b1);
+      add_descriptor(p + 129, p + 129, next_vector_slot, MODE_OWN,
+                     (DELAY_SLOTS - 1) * SLOT_CYCLES - 30 + 3 * k, 1'b0);
+      slot_user_end[next_vector_slot] = p + 129;
+      next_vector_slot = next_vector_slot % 62 + 1;
+      own_ends.push_back(p + 129);
+      queue_chirp(130);
+      p += 130;
+      queue_bypass(1'b0);
+      own_or_unrepaired(p + 10, p + 19);
+      queue_chirp(130);
+      p += 130;
     end
     queue_chirp(300);
     p += 300;
