@@ -31,7 +31,7 @@ random state.
    * - ``workload``
      - the sustained workload at full rate, which measures cycles a snapshot and the 7,200-cycle latency of every position and gives the activity for power
    * - ``edges``
-     - bursts at both chirp ends, closings at P-6 and P, a cut at P-8 with its tail at P, a gap and a TLAST closing on one position, a 1,026-position chirp of interference
+     - bursts at both chirp ends, closings at P-6 and P, a cut at P-8 with its tail at P, a gap and a TLAST closing on one position, a 1,026-position chirp of interference, four back-to-back chirps of 513 positions that vote throughout
    * - ``zero``
      - an all-zero burst, a dead channel 0, alternating signs, a covariance with no shift, full-scale bursts, one channel alone, and a burst whose drain shift comes from channel 0 alone
    * - ``config``
@@ -157,7 +157,73 @@ port in every cycle, 1.0 against 1.1 RTL, in 16 runs of the locked
 testbench (its 12 runs and four more seeds) found no difference; that
 comparison is not part of the repository.
 
+Read slots
+==========
+
+The read side reads at most one position a slot, so a read refused in its
+release slot is never made up and the latency grows by a slot. Two unit
+testbenches cover this at lane counts the top-level testbench does not run,
+and the edges case covers it at 7 lanes.
+
+``tests/readside`` runs the whole block at 3, 7 and 9 lanes (18-, 8- and
+6-cycle slots) with every position voting and no dilation. ``tails`` sends
+back-to-back chirps of 513 positions, so each ends in a one-position reuse
+segment followed directly by the next chirp's own segment. ``gaps`` sends
+chirps of 514 whose last position does not vote. ``chains`` sends single-beat
+chirps that close unrepaired, or own when the drain copy is free, before a
+chirp with its own covariance. The testbench fails on any read whose release
+rule holds and that is refused with a credit free, unless its vector reached
+the vector queue within three slots. It also fails when a beat leaves a
+different number of cycles after its release than the first beat, or when the
+ingress takes no beat for more than a slot.
+
+The data path testbench's ``tails`` test puts the same shapes, random chirps
+of short and long segments, some of them under bypass, and own segments with
+late vectors through the read sequencer and vector queue. Its descriptor
+stand-in shows the next descriptor 3 or 4 cycles after a pop, as the queue's
+refill does, and an extra vector write follows each read at an offset that
+steps through 0 to 7 cycles, so that solver writes meet the loads. It must see
+at least five load requests held by a write. ``make test`` runs it at 6-, 8-
+and 18-cycle slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - RTL of release 1.2
+     - RTL with the load fix
+   * - top-level ``edges``
+     - 1,539 beats late, slack 32 cycles, then 40, 48 and 56
+     - pass
+   * - ``tests/readside`` ``tails``, 3, 7 and 9 lanes
+     - 5, 5 and 10 reads refused
+     - pass
+   * - ``tests/readside`` ``gaps``, 3, 7 and 9 lanes
+     - pass, pass, 5 reads refused
+     - pass
+   * - ``tests/readside`` ``chains``, 3, 7 and 9 lanes
+     - 11, 8 and 16 reads refused
+     - pass
+   * - data path ``tails``, 6-, 8- and 18-cycle slots
+     - 24, 24 and 10 errors
+     - pass
+
+With the load fix, sign-off's function checks in ``make test`` caught 28 of
+30 mutants over all modules and 19 of 20 in control logic, with the same
+survivors as before (13, 21 and 90), and covered 99.47% of lines and 98.97%
+of branches. The top-level runs never take a vector whose load is still in
+flight, never discard a load and never hold a load behind a solver write, so
+those lines of the read sequencer and the vector queue's pending select are
+reached only by the data path testbench. A copy of the read sequencer that
+never discards a load fails its ``tails`` test at all three slot lengths.
+
 Known miss: the data path unit bench fails ``fullrate`` at a 6-cycle slot
-with its default 18-cycle lane pipeline (425 errors of the form "position
-80 allowed in slot 997 but not read"), on release 1.0's RTL as well as on
-1.1's. ``make test`` runs it at the 8-cycle slot only.
+with its default 18-cycle lane stand-in (425 errors of the form "position 80
+allowed in slot 997 but not read"), on every RTL so far, the load fix
+included. From position 44 on, one read in five is refused for want of an
+egress credit, because four credits do not cover the stand-in's longer loop
+at a 6-cycle slot. The real lanes at 9 lanes hand ``z`` over in cycle 3 of the
+slot after ``y``, 9 cycles after it, and with that figure
+(``LANE_CYCLES=9``) every data path test passes at a 6-cycle slot.
+``make test`` runs the bench that way, and at 8- and 18-cycle slots with the
+default stand-in.
