@@ -216,6 +216,10 @@ flight, never discard a load and never hold a load behind a solver write, so
 those lines of the read sequencer and the vector queue's pending select are
 reached only by the data path testbench. A copy of the read sequencer that
 never discards a load fails its ``tails`` test at all three slot lengths.
+A mutant that holds ``load_settled`` at 1 was not tried, and no test is
+known to catch it: it lets a read take a load that started late, which
+fails only when a solver write then meets that load, and neither testbench
+produces that order.
 
 Known miss: the data path unit bench fails ``fullrate`` at a 6-cycle slot
 with its default 18-cycle lane stand-in (425 errors of the form "position 80

@@ -89,6 +89,13 @@ r27 B  2026-12-25  B-step ECO           +0.05                 +0.04
 r27 B  2026-12-25  record run           +0.07     0.00        +0.04                0      2.62
 r27    2026-12-25  release 1.2          +0.07     0.00        +0.06                0      2.62
 r27 B  2026-12-25  release 1.2          +0.07     0.00        +0.04                0      2.62
+r28    2026-12-25  placement            -0.44     -2.17
+r28    2026-12-25  clock tree           +0.35     0.00        +0.04
+r28    2026-12-25  global route         +0.39     0.00        +0.06      0
+r28    2026-12-25  timing stage         +0.36     0.00        +0.05      0         0
+r28    2026-12-25  record run           +0.36     0.00        +0.05                0      2.61
+r28 B  2026-12-25  B-step ECO           +0.29                 +0.03
+r28 B  2026-12-25  record run           +0.36     0.00        +0.03                0      2.61
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
 
 Placement figures are before the clock tree, with ideal clocks. The r3 clock
@@ -106,4 +113,6 @@ whose hold figure is at 60 ps of uncertainty. r22 to r26 carry the clock
 gates of release 1.1 (run record r22 to r26); their timing-stage rows are
 the flow's timing of the routed layout at the sign-off corners, and r22 to
 r25 have a core smaller than release 1.0's. r27 adds the spare cells, the
-``scan_en`` tree and the fixed ties of release 1.2 (run record r27).
+``scan_en`` tree and the fixed ties of release 1.2 (run record r27). r28
+carries release 1.3's RTL, with Metal2 at 0.35 at global route (run record
+r28).

@@ -42,17 +42,17 @@ start = "$start"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "logic"]
 reason = "the B-step ECO keeps the clock tree, SRAMs, pins and logic of the A-step"
 
-# The A-step layout r27 has 178,162 instances without fill (14 SRAMs and
-# 3,645 spare cells among them), so 3% is 5,345 added or resized and 1% is
-# 1,782 moved.
+# The A-step layout r28 has 175,496 instances without fill (14 SRAMs and
+# 3,645 spare cells among them), so 3% is 5,264 added or resized and 1% is
+# 1,754 moved, rounded down.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized"
-max = 5345
+max = 5264
 
 [[goal]]
 figure = "cells_moved"
-max = 1782
+max = 1754
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
