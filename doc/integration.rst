@@ -121,6 +121,54 @@ drop stay as in 1.1.
      - 0.17 ns, 84 ps
      - sign-off clocks check
 
+Release 1.3
+===========
+
+Release 1.3 (commit 3ec2761, signed off on both steps) and its layout r28
+keep 1.2's ports, outline, pins, spares and ``scan_en`` tree. For the chip
+it changes two things. The read side no longer loses a slot after a
+one-position segment, so the latency from ingress to egress stays constant
+at full rate (Dunkeld-IM interface, Egress beats), where 1.2 added a slot at
+each such chirp boundary. ``s_axis_tready`` and ``m_axis_tvalid`` are gated
+with the synchronized reset, so both fall in the cycle in which reset acts
+on a timed path (see Reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (r27)
+     - r28
+     - run
+   * - power, workload (typical corner)
+     - 83.4 mW
+     - 82.8 mW
+     - sign-off runs
+   * - static drop, VDD and VSS, workload
+     - 0.35% and 0.34%
+     - 0.36% and 0.41%
+     - sign-off runs
+   * - static drop at the timer's default activity
+     - 1.17% and 1.19% at 417 mW
+     - 1.43% and 1.50% at 415 mW
+     - hand-off views
+   * - power and drop in scan shift (25 MHz)
+     - 61.8 mW, 0.29% and 0.32%
+     - 61.6 mW, 0.32% and 0.34%
+     - hand-off views
+   * - reset edge at ``m_axis_tvalid`` and ``s_axis_tready``, setup (slow)
+     - untimed
+     - +0.626 ns and +1.490 ns
+     - sign-off runs
+   * - insertion at the latest register (slow, maximum RC)
+     - 2.341 ns
+     - 2.286 ns
+     - own check
+   * - port-register skew, clock slew (func)
+     - 0.17 ns, 84 ps
+     - 0.16 ns, 68 ps
+     - sign-off clocks check
+
 Outline and pins
 ================
 
@@ -737,14 +785,14 @@ Open items
    * - item
      - state
    * - global-route overflow
-     - Global route on r27 leaves no overflow, before or after its repair (91 tracks on 81 gcell edges on r26, whose cause was the ties of the SRAM pin registers; run record r27).
+     - Global route on r27 and r28 leaves no overflow, before or after its repair (91 tracks on 81 gcell edges on r26, whose cause was the ties of the SRAM pin registers; run record r27). On r28 Metal2 keeps 0.35 of its tracks at global route, for the corner gcells of the gap mouths (run record r28).
    * - ``scan_en`` at the clock gates between capture and unload
-     - Neither sign-off mode times the change of ``scan_en``, since both hold it constant. The own check ``make check-scan-enable`` times it at the test enables of all 17,806 scan flops and 93 clock gates, with the shift mode's budget for test inputs (16 ns late and 0 ns early on the 40 ns scan clock, from the registers' mean clock arrival): on r27 setup holds 20.42 ns and hold 0.39 ns at the worst pins, and 20.47 and 0.37 ns on its ECO (design review, finding G4). The tree's own delay is 2.53 ns at the slow corner at most, within the 8 ns functional period.
+     - Neither sign-off mode times the change of ``scan_en``, since both hold it constant. The own check ``make check-scan-enable`` times it at the test enables of all 17,811 scan flops and 93 clock gates, with the shift mode's budget for test inputs (16 ns late and 0 ns early on the 40 ns scan clock, from the registers' mean clock arrival): on r28 setup holds 20.14 ns and hold 0.42 ns at the worst pins, and 20.15 and 0.40 ns on its ECO (design review, finding G4). The tree's own delay is 2.58 ns at the slow corner at most, within the 8 ns functional period.
    * - capture timing
      - Not timed, as described under Scan.
    * - density and the kit's extra DRC rules
-     - The kit's extra rules ran once on release 1.2's A-step GDS, with no marker; on the B-step's GDS they have not run to the end. Density is not checked in the block and is left to the chip.
+     - The kit's extra rules ran once on release 1.2's A-step GDS, with no marker; they have not run on release 1.2's B-step GDS to the end, nor on release 1.3's GDS. Density is not checked in the block and is left to the chip.
    * - views in a chip-level flow
      - The abstract and the models have not been read by a chip-level flow, and no flat timing at a top has been compared with the models.
    * - static drop above the workload's activity
-     - Signed off at the workload's power only. At the timer's default activity the hand-off views give 1.44% on r20 and 1.25% on r26, and no activity between the two was tried.
+     - Signed off at the workload's power only. At the timer's default activity the hand-off views give 1.44% on r20, 1.25% on r26 and 1.50% on r28, and no activity between the two was tried.

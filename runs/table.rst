@@ -96,6 +96,8 @@ r28    2026-12-25  timing stage         +0.36     0.00        +0.05      0      
 r28    2026-12-25  record run           +0.36     0.00        +0.05                0      2.61
 r28 B  2026-12-25  B-step ECO           +0.29                 +0.03
 r28 B  2026-12-25  record run           +0.36     0.00        +0.03                0      2.61
+r28    2026-12-25  release 1.3          +0.36     0.00        +0.05                0      2.61
+r28 B  2026-12-25  release 1.3          +0.36     0.00        +0.03                0      2.61
 =====  ==========  ===================  ========  ==========  =========  ========  =====  ==========
 
 Placement figures are before the clock tree, with ideal clocks. The r3 clock
